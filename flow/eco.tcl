@@ -73,10 +73,99 @@ close $list
 utl::info FLW 712 "$upsized clock drivers upsized"
 
 # slew and capacitance with a margin for the difference between extractions, then timing
+# Setup keeps a margin too: the first ECO of slice run 3 met setup by 0.46 ps on its own
+# extraction, and sign-off's extraction read -2.7 ps on the same path.
+# Setup is repaired by Vt swaps, sizing and pin swaps only. Rebuffering, cloning and buffer
+# removal build their trees from the global routes, and after one ECO round those of the
+# rerouted nets are not whole: the slice's second round stopped with RSZ-0074 on net3348.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -repair_tns 100 -max_utilization 80
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 80 \
+  -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -max_utilization 80
-repair_design -slew_margin 10 -cap_margin 10
+# The same incomplete trees can stop repair_design after the hold buffers (RSZ-0074 on
+# net2033 in the slice's second round). Its changes up to there stand, and the slew mend
+# below reads the extraction, not those trees.
+if {[catch {repair_design -slew_margin 10 -cap_margin 10} message]} {
+  utl::warn FLW 723 "repair_design after hold repair stopped: $message"
+}
+
+# Slew left over by repair_design
+# repair_design judges a net on its own wire estimate, and this session has none: it read
+# the slice's scan-flop QN nets at 0.357 ns against 0.32 on the extraction, counted them as
+# repaired and changed nothing (slice run 3). The pins over 90% of the limit on the
+# extraction are listed here, and each one's driver is swapped to the next drive strength
+# of its own cell family, scan flops included, until none is left or no size is larger.
+proc larger_drive {master} {
+  if {![regexp {^(.*x)([0-9]+)(_ASAP7_75t_[A-Z]+)$} $master all stem size flavour]} {
+    return ""
+  }
+  set db [ord::get_db]
+  for {set next [expr {$size + 1}]} {$next <= $size + 3} {incr next} {
+    if {[$db findMaster $stem$next$flavour] ne "NULL"} {
+      return $stem$next$flavour
+    }
+  }
+  return ""
+}
+
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line all pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# The kit's Liberty sets a maximum transition of 320 ps on every pin; a lower limit on the
+# design lists the pins near it as well. It stays set for the rest of this session, so the
+# last report below counts against it.
+proc mend_slew {block fraction} {
+  set_max_transition [expr {320.0 * $fraction}] [current_design]
+  set swapped 0
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set pins [slew_violators]
+    utl::info FLW 718 "slew mend pass $pass: [llength $pins] pins over [expr {round(320 * $fraction)}] ps"
+    if {[llength $pins] == 0} {
+      break
+    }
+    set drivers {}
+    foreach pin_name $pins {
+      # the report prints bus indices unescaped, which a pattern would read as a set
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+      if {[llength $pin] != 1} {
+        utl::error FLW 724 "slew mend: pin $pin_name not found once"
+      }
+      set net [get_nets -of_objects $pin]
+      foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        dict set drivers [$inst getName] $inst
+      }
+    }
+    set changed 0
+    dict for {name inst} $drivers {
+      set master [[$inst getMaster] getName]
+      set to [larger_drive $master]
+      if {$to eq ""} {
+        utl::warn FLW 720 "slew mend: $name ($master) has no larger size"
+        continue
+      }
+      utl::info FLW 721 "slew mend: $name $master -> $to"
+      $inst swapMaster [[ord::get_db] findMaster $to]
+      incr changed
+    }
+    incr swapped $changed
+    if {$changed == 0} {
+      break
+    }
+  }
+  return $swapped
+}
+utl::info FLW 722 "[mend_slew $block 0.9] drivers upsized for slew"
 
 # legalize the new and resized cells around the locked rest
 # A site of padding on each side of a changed cell keeps its pins off the pins of the cell

@@ -244,23 +244,32 @@ $(BUILD)/%/5_2_route.odb: $(BUILD)/%/5_2_route.hash
 # no time for (runs, slice ECO and top routing).
 ECO_vwc_slice := yes
 ECO_vwc := no
+# Each round extracts the layout that the round before left. Slice run 3 had one round,
+# which met setup on its own extraction by 0.46 ps and left 12 slew pins (runs, slice run 3).
+ECO_ROUNDS := 2
 
 $(BUILD)/%/5_3_eco.hash: $(BUILD)/%/5_2_route.odb pnr-inputs
-	$(call pnr_stamp,$< $(LEVEL_VIEWS_$*) $(LEVEL_SDC_$*) $(ECO_SCRIPTS) $(PNR_SETUP),$(PNR_VT) $(LEVEL_LAYER_$*) eco=$(ECO_$*))
+	$(call pnr_stamp,$< $(LEVEL_VIEWS_$*) $(LEVEL_SDC_$*) $(ECO_SCRIPTS) $(PNR_SETUP),$(PNR_VT) $(LEVEL_LAYER_$*) eco=$(ECO_$*) rounds=$(ECO_ROUNDS))
 
 $(BUILD)/%/5_3_eco.odb: $(BUILD)/%/5_3_eco.hash
 	@mkdir -p $(@D)/logs $(@D)/reports
 	@if [ "$(ECO_$*)" != yes ]; then \
 	  echo "ECO not enabled for $*: the routed database goes on unchanged" | tee $(@D)/logs/5_3_eco.log; \
 	  cp $(@D)/5_2_route.odb $@; exit 0; fi; \
-	echo "openroad flow/eco_clock.tcl"; \
-	$(PNR_ENV) INPUT=$(@D)/5_2_route.odb SPEF=$(@D)/5_2_route.spef ECO_CLOCK=$(@D)/reports/eco_clock.txt \
-	  $(call level_env,$*) timeout $(PNR_TIMEOUT) openroad -no_init -exit flow/eco_clock.tcl \
-	  > $(@D)/logs/5_3_eco_clock.log 2>&1 || { tail -25 $(@D)/logs/5_3_eco_clock.log; exit 1; }; \
-	echo "openroad flow/eco.tcl"; \
-	$(PNR_ENV) INPUT=$(@D)/5_2_route.odb OUTPUT=$@ SPEF=$(@D)/5_2_route.spef ECO_CLOCK=$(@D)/reports/eco_clock.txt \
-	  $(call level_env,$*) timeout $(PNR_TIMEOUT) openroad -no_init -exit flow/eco.tcl \
-	  > $(@D)/logs/5_3_eco.log 2>&1 || { tail -25 $(@D)/logs/5_3_eco.log; exit 1; }
+	in=$(@D)/5_2_route.odb; \
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  out=$(@D)/5_3_eco_r$$round.odb; \
+	  echo "openroad flow/eco_clock.tcl, round $$round"; \
+	  $(PNR_ENV) INPUT=$$in SPEF=$(@D)/5_3_eco_r$$round.spef ECO_CLOCK=$(@D)/reports/eco_clock_r$$round.txt \
+	    $(call level_env,$*) timeout $(PNR_TIMEOUT) openroad -no_init -exit flow/eco_clock.tcl \
+	    > $(@D)/logs/5_3_eco_clock_r$$round.log 2>&1 || { tail -25 $(@D)/logs/5_3_eco_clock_r$$round.log; exit 1; }; \
+	  echo "openroad flow/eco.tcl, round $$round"; \
+	  $(PNR_ENV) INPUT=$$in OUTPUT=$$out SPEF=$(@D)/5_3_eco_r$$round.spef ECO_CLOCK=$(@D)/reports/eco_clock_r$$round.txt \
+	    $(call level_env,$*) timeout $(PNR_TIMEOUT) openroad -no_init -exit flow/eco.tcl \
+	    > $(@D)/logs/5_3_eco_r$$round.log 2>&1 || { tail -25 $(@D)/logs/5_3_eco_r$$round.log; exit 1; }; \
+	  in=$$out; \
+	done; \
+	cp $$in $@
 
 $(BUILD)/%/6_final.hash: $(BUILD)/%/5_3_eco.odb pnr-inputs
 	$(call pnr_stamp,$< flow/finish.tcl flow/names.tcl $(PNR_SETUP),$(PNR_VT))

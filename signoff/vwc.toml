@@ -39,10 +39,10 @@ name = "shift"
 sdc = ["constraints/vwc_shift.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_slice*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and the chains stitched after synthesis"
+reason = "scan flops are swapped in and the chains stitched after synthesis; the stitching drives each slice's scan_in from the top's chain segment where the RTL ties it to 0, and the slice reads scan_in only at the scan inputs of its flops, which the slice's own equivalence check, holding only scan_en at 0, compares with its RTL"
 
 [[allow]]
 what = "latch"
