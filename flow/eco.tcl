@@ -135,8 +135,17 @@ proc mend_slew {block fraction} {
     }
     set drivers {}
     foreach pin_name $pins {
-      # the report prints bus indices unescaped, which a pattern would read as a set
-      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+      # The report prints escaped instance names unescaped. A macro's bus pin matches as
+      # printed; a register named with a bus index also matches with its brackets escaped.
+      # A port's own slew comes from the driving cell that the SDC gives it: nothing to size.
+      if {[llength [get_ports -quiet $pin_name]] == 1} {
+        utl::warn FLW 725 "slew mend: port $pin_name is over the target and is left"
+        continue
+      }
+      set pin [get_pins -quiet $pin_name]
+      if {[llength $pin] != 1} {
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+      }
       if {[llength $pin] != 1} {
         utl::error FLW 724 "slew mend: pin $pin_name not found once"
       }
@@ -189,7 +198,9 @@ utl::info FLW 714 "[llength $changed] new or resized cells to legalize"
 if {[llength $changed] > 0} {
   set_placement_padding -instances [get_cells [lmap inst $changed {$inst getName}]] -left 1 -right 1
 }
-detailed_placement
+# The reach of the global-route stage's legalization: at the top, 4,996 new or resized
+# cells among locked ones found no place within the default reach (DPL-0036).
+detailed_placement -max_displacement {110 70}
 set_placement_padding -global -left 0 -right 0
 foreach inst $locked {
   $inst setPlacementStatus PLACED

@@ -251,3 +251,39 @@ it, and the DRC count is the detailed router's. Area is the design area that
      - 0
      - not run
      - 109,331 um2, 74%
+   * - top run 10, detailed route of run 9, finish and GDS (:doc:`top_route`)
+     - ``vwc``
+     - GDS
+     - not read in the flow
+     - not read in the flow
+     - not read in the flow
+     - 0
+     - 6 shorts after 30 iterations
+     - not recorded
+   * - top sign-off run 1, on run 10's layout and slice run 3's views (:doc:`signoff_runs`)
+     - ``vwc``
+     - full sign-off run, recorded
+     - -517.2 ps (func, SS, extracted)
+     - -135.3 ns
+     - -46.8 ps (func, FF); -312.6 ps (shift, SS)
+     - 0
+     - 6
+     - 73.63% utilization
+   * - slice ECO, second round (:doc:`slice_eco`)
+     - ``vwc_slice``
+     - GDS and views
+     - +5.10 ps (own estimate)
+     - 0
+     - +10.24 ps (own estimate)
+     - not run
+     - 0 after detailed route
+     - not recorded
+   * - slice sign-off run 4, after the second round (:doc:`signoff_runs`)
+     - ``vwc_slice``
+     - full sign-off run, recorded, SIGNOFF PASS
+     - +5.25 ps (func, SS, extracted)
+     - 0
+     - +9.7 ps (FF)
+     - 0
+     - 0
+     - 57.48% utilization

@@ -193,10 +193,167 @@ The surviving mutants were the tag unit's victim rank compare
 eviction unit's ``line_soon`` (``vwc_evict.sv:123``) and the merge buffer's
 ``sendable`` (``vwc_merge.sv:214``).
 
+Slice run 4
+-----------
+
+``signoff run signoff/vwc_slice.toml -j 4 --record --out
+build/signoff/vwc_slice`` ran every check on the slice after the ECO's second
+round (record Slice ECO on the routed layout, Second round), on commit
+``9744e48`` with the flow files of the round, in a second checkout of that
+commit with its own build folder, beside top run 1. The slice's pending rows
+for slack and electrical had been taken off before it started. It took 118
+minutes at four jobs. Its figures were merged into ``runs/signoff.csv`` in
+place of slice run 3's. The verdict was::
+
+   SIGNOFF PASS vwc_slice: 27 passed; not applicable: frozen, antenna,
+   rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, func, SS / TT / FF
+     - +5.25 / +216.4 / +302.2 ps
+   * - hold slack, func and shift, SS / TT / FF
+     - +25.8 / +16.5 / +9.7 ps
+   * - worst slew, SS
+     - 0.2881 ns at ``u_data.wdata_q[88]/D`` (limit 0.32 ns)
+   * - worst clock-pin slew at TT, port skew at SS
+     - 45.9 ps, 30.2 ps
+   * - wire length
+     - 370,661 um
+   * - DRC markers judged, router violations
+     - 0 on 52 of 260 windows, 0
+   * - power at virus activity
+     - 46.48 mW
+   * - static drop, worst rail
+     - 2.18 mV, 0.312% (limit 0.4%), at ``delaybuf_16_clk``
+   * - mutants
+     - 28 of 30 and 16 of 20 in control (pass)
+   * - coverage
+     - lines 100%, branches 100%
+
+The DRC windows of this run are not those of top run 1, which found M4.S.2
+markers over the mirrored fakeram ``u_data.granule[2]`` inside two slices;
+whether this layout has them there has not been checked. The top has not been
+built on this run's views yet: top run 1 used slice run 3's.
+
 Top
 ---
 
-The top has no sign-off run. Top run 7's global route stopped in its repair
-(``DPL-0036``, seven long-wire buffers over the slices could not be legalized).
-The trials and routes that followed, none of which reached a final layout,
-are in Top clock tree and routing.
+Top run 1
+~~~~~~~~~
+
+``signoff run signoff/vwc.toml -j 10 --record --out build/signoff/vwc`` ran
+every check on the first routed top (top runs 9 and 10 in Top clock tree and
+routing: trial B's tree, the committed global-route stage, a detailed route
+of 30 iterations, no ECO), with the slice's layout, GDS and views of slice run
+3. It started at 04:22 on 2026-12-26, on commit ``9744e48`` with the top's
+pending rows taken off, and took 122 minutes, most of it in the DRC deck (306
+windows) and the routing check. It wrote the top's figures to
+``runs/signoff.csv``. The verdict was::
+
+   SIGNOFF FAIL vwc (not signed off): 19 passed; failed: equiv, rtl, routing,
+   ir, drc, lvs, slack, clocks, electrical; open: levels; not applicable:
+   frozen, antenna, rebuilt, faults, record
+
+Passed: lock, size, design, structure, crossings, grid, placement, bench,
+gatesim, coverage, mutants, macros, parasitics, corners, exceptions,
+constrained, sdc, power and goals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, func, SS / TT / FF
+     - -517.2 / -252.1 / -164.0 ps (1,628, 378 and 91 of 23,810 endpoints)
+   * - hold slack, func, SS / TT / FF
+     - -17.7 / -27.1 / -46.8 ps (6, 423 and 1,687 endpoints)
+   * - output setup, func, SS
+     - -61.6 ps at ``fab_valid`` (5 of 368)
+   * - shift: setup; output setup, SS; hold, SS / TT / FF
+     - met; -668.8 ps (34 of 368); -312.6 / -249.3 / -216.9 ps
+   * - port skew at the ``fab_data`` registers, SS
+     - 77.7 ps (limit 47.15 ps), 300 of 1,665 port registers over
+   * - slew, SS
+     - 267 pins over 0.32 ns, worst 0.933 ns
+   * - top-level cell area, die area, wire length
+     - 9,943.7 um2, 149,854 um2, 925,663 um
+   * - timed endpoints
+     - 59,323
+   * - router shorts, DRC markers judged
+     - 6 (5 nets), 22 on the 306 windows drawn
+   * - power at virus activity, each slice at its own 46.48 mW
+     - 282.52 mW
+   * - worst clock-pin slew at TT
+     - 51.0 ps at ``rec_addr[84]/CLK`` (limit 60 ps)
+   * - mutants, coverage
+     - 29 of 30 and 19 of 20 in control (pass; survivors 22 in the tag unit's
+       victim compare and 94 in the merge buffer's ``blocked`` reset value);
+       lines 100%, branches 100%
+   * - static drop
+     - not measured in this run (see below)
+
+Two checks failed on the configuration and were mended in commit ``85e2fbf``
+and the commit of this record:
+
+* ``equiv`` and ``rtl`` compared the slices' ``scan_in`` pins, which the
+  stitching drives from the top's chain segments where the RTL ties them to
+  0 (32 macro inputs; ``rtl`` also left nine registers undecided behind them).
+  ``[[inserted]]`` takes only the top's own ports in ``ports``
+  (``u_slice*/scan_in*`` "matches no port"), so ``hold`` now holds those pins
+  at 0 with ``scan_en``; the slice reads ``scan_in`` only at its flops' scan
+  inputs. ``signoff run signoff/vwc.toml --only equiv,rtl,ir --record -j 4
+  --out build/signoff/vwc.post`` then passed both (eight compare points of
+  ``u_steer.lane_slice`` rest on random cycles).
+* ``ir`` stopped: the feed points in ``signoff/vwc.toml`` had been copied from
+  the power grid stage of an earlier, wider outline and lay beyond the die.
+  They are now the present outline's ``reports/power_sources.toml``. On the
+  same layout the drop is then 4.47% on VDD (31.3 mV at ``place12153``,
+  (456.46, 136.35) um, between the egress macros) and 4.05% on VSS, against
+  2% (``build/signoff/vwc.ir``, the same check in the post run).
+
+The misses, each in ``signoff/pending``:
+
+* Setup in func: the worst paths run from ``fab_valid`` to the ``fab_data``
+  registers through five long-wire buffers across the egress, one wire
+  taking 326 ps; at TT and FF the worst is the scan link from the lockup
+  latch ``scan_lockup_7_1``, at the egress end of the top's chain 7, to
+  ``u_slice0/scan_in[7]``, 398 ps of wire away. The flow cuts setup through
+  the lockup latches, so it never repaired that link.
+* Hold in func, worst at FF into the egress macros' ``wd_in``: their clock
+  arrives 154 ps after the launching registers' through ``clkbuf_macro_0``,
+  and the global-route stage repaired hold on the placement estimate only.
+* Shift: the APB read from ``apb_paddr`` to ``apb_prdata`` is combinational,
+  and the shift budgets of 50% in and 50% out leave it no time; hold from
+  ``u_cfg_sync.status_acknowledge`` (``pclk``) to its synchronizer's first
+  stage (``clk``), which the shift constraints time as one clock while the
+  ``pclk`` tree arrives 377 ps before the ``clk`` tree.
+* Port skew at the ``fab_data`` registers (77.7 ps against 47.15 ps).
+* Slew: 267 pins, mostly the inputs of long-wire buffers on detoured nets;
+  ``scan_in[0]`` meets a register with no buffer, since the chains are
+  stitched after the ports are buffered.
+* Routing and LVS: the six router shorts that the detailed route left (top
+  run 10): four between ``exp_data`` and ``exp_addr`` inputs at the left die
+  edge, one at (415.24, 106.26) um between an egress read-data net, VDD and
+  the edge of ``u_slice3``.
+* DRC: M4.S.2 at 20 points inside ``u_slice0`` and ``u_slice3``, all at one
+  slice-local spot over the mirrored fakeram ``u_data.granule[2]``, which
+  slice run 3's windows did not draw; and M6.AUX.3 at the egress short.
+* IR drop, as above.
+* Levels: slice run 3, whose views the top used, is not SIGNOFF PASS.
+
+``make flat-timing`` on this run and slice run 3 (``build/flat/timing``):
+setup -537.8 / -259.0 ps in func at SS / FF and -668.8 / -359.2 ps in shift;
+hold -17.7 / -46.8 ps in func and -312.6 / -216.9 ps in shift. The worst func
+setup path is the same scan link into ``u_slice0``; boundary paths out of
+the slices into the egress miss hold by up to 11.5 ps at SS. ``make
+scan-sim-top`` passed on this run's netlist (8 of 8 chains of 4,932 to 4,933
+flops, 591 s of simulation), and so did ``make xsim-top`` (4 of 4).
+``make check-slvt``: 4.55% at the top, 1.88% for the block; ``make
+check-floorplan``: clean, 73.63% utilization, channels 11.772 um.
+
+Before this run, the top's trials and routes (none of which reached a final
+layout) are in Top clock tree and routing.

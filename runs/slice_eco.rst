@@ -105,3 +105,63 @@ pass goes over the whole die however few nets are open. The layout has 443,629 v
 The finish step renamed no instance, since the ECO session had renamed the
 310 registers named like a net before extraction. Sign-off of this layout is
 slice run 3 in Sign-off runs.
+
+Second round
+------------
+
+Slice sign-off run 3 left setup at -2.7 ps on one endpoint and 12 pins over
+the slew limit. A second round of the ECO ran on the first round's output
+(``build/vwc_slice/5_3_eco.odb``) with four threads, from 02:58 on
+2026-12-26, alongside the top's detailed route (run 10). Its script is the
+``flow/eco.tcl`` of commit ``85e2fbf``; the make stage now runs two rounds
+(``ECO_ROUNDS``), of which this is the second. The first session read 35
+clock pins over the flow's 50 ps at TT, all behind ``delaybuf_16_clk``, which
+the first round had already made a BUFx24, so no driver was upsized.
+
+The first attempts stopped in the second session with RSZ-0074 ("Failed to
+build tree from global routes ... found route to 1 pins, expected 20"), first
+in ``repair_timing -setup`` and then in the ``repair_design`` after hold
+repair, on nets that the first round had rerouted. Setup repair now skips
+buffering, cloning and buffer removal, and that ``repair_design`` is caught.
+The slew mend was added in this round: ``repair_design`` had counted the
+QN nets of ``u_tag.t1_set_below`` as repaired and changed nothing, since the
+session has no wire estimate of its own and judges a net by wire-load
+models (EST-0027).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup WNS (ps)
+     - hold WNS (ps)
+   * - before the round, extracted
+     - -2.70
+     - +3.26
+   * - setup repair, 10 ps margin, 34 endpoints: 78 cells resized (69 Vt swaps)
+     - +10.04
+     - not read
+   * - hold repair, 10 ps margin, 41 endpoints: 44 hold buffers
+     - not read
+     - +10.24
+   * - after the round, new wires estimated
+     - +5.10
+     - +10.24
+
+The slew mend listed 24 pins over 288 ps (90% of the limit) behind eight
+``u_tag.t1_set_below`` flops, made them SDFHx2, and then four of them SDFHx3
+and SDFHx4 in two more passes; ten pins were still over 288 ps after the
+second pass. At the end the session read one pin at 320.0 ps
+(``_51434_/B1``) against its own 288 ps target. The 125 new or resized cells
+were legalized, 344 nets lost their wires, and the detailed route converged
+in 66 minutes (1,873 violations after the first pass, 382, 339, 6, 3, 3, 0),
+with no DRT-1231 stop. ``flow/finish.tcl``, the GDS and the three view
+sessions then ran on it by the commands of ``mk/pnr.mk``, in a second checkout
+of the same commit with its own build folder, since the top's sign-off run 1
+was reading the slice's run-3 files from the main build folder at the time.
+Its sign-off is slice run 4 in Sign-off runs.
+
+The IR drop of slice run 3 (2.181 mV against run 2's 1.709 mV at the same
+power) has its worst point at ``delaybuf_16_clk`` in both runs; the first round
+made that buffer a BUFx24, which draws its current at the clock rate at one
+spot. That is the likely cause of the rise; no run without the upsizing has
+been made to confirm it.

@@ -199,3 +199,49 @@ global-route estimate had not ended in 80. On the global-route estimate the
 stage still ends 508 ps short of setup and 67 ps short of hold, so the top's
 repair after global routing is open. The database is kept in the build folder
 for the next detailed route; it was not routed here.
+
+Run 10: detailed route of run 9, finish and GDS
+-----------------------------------------------
+
+Run 10 is the detailed route of run 9's database with
+``flow/route_detail.tcl`` of commit ``ac69c1c`` (30 iterations at most), on
+eleven threads, from 02:49 on 2026-12-26, alongside the slice's second ECO
+round. It took 88 minutes and peaked at 19.6 GB. Its counts match run 9's
+detailed route (twelve threads) through the fifth iteration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 10
+     - 15
+     - 17 to 29
+   * - violations
+     - 25,013
+     - 4,382
+     - 3,293
+     - 295
+     - 115
+     - 83
+     - 26
+     - 7
+     - 6
+
+The six that are left (``5_2_route_drc.rpt``) are shorts: four between
+``exp_data`` and ``exp_addr`` input nets on M4 and M6 at the die's left edge
+(x 0.1 to 0.3 um, y 143.7 to 147.7 um), where the pins of that bus stand
+closer than the router can reach them apart, and two at one point on M6 at
+(415.22, 106.24) between ``u_egress.g_bank[1].u_beat0.rdata[6]``, the edge of
+``u_slice3`` and a VDD wire. The top's ECO is not enabled
+(``ECO_vwc := no``), so the routed database went on unchanged into
+``flow/finish.tcl`` (fill, 1,160,377 filler cells, extraction of 75,530 nets
+in under a minute on eight threads) and the GDS merge with the slice's GDS of
+slice run 3. These steps and the install of trial B's tree, run 9's global
+route and run 10's route into the top's build folder ran by the commands of
+``mk/pnr.mk``, not by make (see Slice ECO on the routed layout for why).

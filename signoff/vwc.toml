@@ -86,158 +86,147 @@ reason = "held unchanged while the request is up and taken on the rising edge of
 
 # feed points of the bumps, a 50 um checkerboard over the block: the M9 straps of each
 # bump's own net under its 16 um pad, three points along each strap
+# Generated: the two lists below are reports/power_sources.toml of the top's power grid
+# stage (flow/pdn_top.tcl), copied unchanged. The copy before this one came from an
+# earlier, wider outline and put feed points beyond the die (top sign-off run 1).
 [power]
 sources.VDD = [
-  ["M9", 4.580, 24.250], ["M9", 4.580, 30.250], ["M9", 4.580, 36.250], ["M9", 9.580, 24.250],
-  ["M9", 9.580, 30.250], ["M9", 9.580, 36.250], ["M9", 14.580, 24.250], ["M9", 14.580, 30.250],
-  ["M9", 14.580, 36.250], ["M9", 4.580, 124.250], ["M9", 4.580, 130.250], ["M9", 4.580, 136.250],
-  ["M9", 9.580, 124.250], ["M9", 9.580, 130.250], ["M9", 9.580, 136.250], ["M9", 14.580, 124.250],
-  ["M9", 14.580, 130.250], ["M9", 14.580, 136.250], ["M9", 4.580, 224.250], ["M9", 4.580, 230.250],
-  ["M9", 4.580, 236.250], ["M9", 9.580, 224.250], ["M9", 9.580, 230.250], ["M9", 9.580, 236.250],
-  ["M9", 14.580, 224.250], ["M9", 14.580, 230.250], ["M9", 14.580, 236.250], ["M9", 54.580, 74.250],
-  ["M9", 54.580, 80.250], ["M9", 54.580, 86.250], ["M9", 59.580, 74.250], ["M9", 59.580, 80.250],
-  ["M9", 59.580, 86.250], ["M9", 64.580, 74.250], ["M9", 64.580, 80.250], ["M9", 64.580, 86.250],
-  ["M9", 54.580, 174.250], ["M9", 54.580, 180.250], ["M9", 54.580, 186.250], ["M9", 59.580, 174.250],
-  ["M9", 59.580, 180.250], ["M9", 59.580, 186.250], ["M9", 64.580, 174.250], ["M9", 64.580, 180.250],
-  ["M9", 64.580, 186.250], ["M9", 54.580, 274.250], ["M9", 54.580, 280.250], ["M9", 54.580, 286.250],
-  ["M9", 59.580, 274.250], ["M9", 59.580, 280.250], ["M9", 59.580, 286.250], ["M9", 64.580, 274.250],
-  ["M9", 64.580, 280.250], ["M9", 64.580, 286.250], ["M9", 104.580, 24.250], ["M9", 104.580, 30.250],
-  ["M9", 104.580, 36.250], ["M9", 109.580, 24.250], ["M9", 109.580, 30.250], ["M9", 109.580, 36.250],
-  ["M9", 114.580, 24.250], ["M9", 114.580, 30.250], ["M9", 114.580, 36.250], ["M9", 104.580, 124.250],
-  ["M9", 104.580, 130.250], ["M9", 104.580, 136.250], ["M9", 109.580, 124.250], ["M9", 109.580, 130.250],
-  ["M9", 109.580, 136.250], ["M9", 114.580, 124.250], ["M9", 114.580, 130.250], ["M9", 114.580, 136.250],
-  ["M9", 104.580, 224.250], ["M9", 104.580, 230.250], ["M9", 104.580, 236.250], ["M9", 109.580, 224.250],
-  ["M9", 109.580, 230.250], ["M9", 109.580, 236.250], ["M9", 114.580, 224.250], ["M9", 114.580, 230.250],
-  ["M9", 114.580, 236.250], ["M9", 154.580, 74.250], ["M9", 154.580, 80.250], ["M9", 154.580, 86.250],
-  ["M9", 159.580, 74.250], ["M9", 159.580, 80.250], ["M9", 159.580, 86.250], ["M9", 164.580, 74.250],
-  ["M9", 164.580, 80.250], ["M9", 164.580, 86.250], ["M9", 154.580, 174.250], ["M9", 154.580, 180.250],
-  ["M9", 154.580, 186.250], ["M9", 159.580, 174.250], ["M9", 159.580, 180.250], ["M9", 159.580, 186.250],
-  ["M9", 164.580, 174.250], ["M9", 164.580, 180.250], ["M9", 164.580, 186.250], ["M9", 154.580, 274.250],
-  ["M9", 154.580, 280.250], ["M9", 154.580, 286.250], ["M9", 159.580, 274.250], ["M9", 159.580, 280.250],
-  ["M9", 159.580, 286.250], ["M9", 164.580, 274.250], ["M9", 164.580, 280.250], ["M9", 164.580, 286.250],
-  ["M9", 204.580, 24.250], ["M9", 204.580, 30.250], ["M9", 204.580, 36.250], ["M9", 209.580, 24.250],
-  ["M9", 209.580, 30.250], ["M9", 209.580, 36.250], ["M9", 214.580, 24.250], ["M9", 214.580, 30.250],
-  ["M9", 214.580, 36.250], ["M9", 204.580, 124.250], ["M9", 204.580, 130.250], ["M9", 204.580, 136.250],
-  ["M9", 209.580, 124.250], ["M9", 209.580, 130.250], ["M9", 209.580, 136.250], ["M9", 214.580, 124.250],
-  ["M9", 214.580, 130.250], ["M9", 214.580, 136.250], ["M9", 204.580, 224.250], ["M9", 204.580, 230.250],
-  ["M9", 204.580, 236.250], ["M9", 209.580, 224.250], ["M9", 209.580, 230.250], ["M9", 209.580, 236.250],
-  ["M9", 214.580, 224.250], ["M9", 214.580, 230.250], ["M9", 214.580, 236.250], ["M9", 254.580, 74.250],
-  ["M9", 254.580, 80.250], ["M9", 254.580, 86.250], ["M9", 259.580, 74.250], ["M9", 259.580, 80.250],
-  ["M9", 259.580, 86.250], ["M9", 264.580, 74.250], ["M9", 264.580, 80.250], ["M9", 264.580, 86.250],
-  ["M9", 254.580, 174.250], ["M9", 254.580, 180.250], ["M9", 254.580, 186.250], ["M9", 259.580, 174.250],
-  ["M9", 259.580, 180.250], ["M9", 259.580, 186.250], ["M9", 264.580, 174.250], ["M9", 264.580, 180.250],
-  ["M9", 264.580, 186.250], ["M9", 254.580, 274.250], ["M9", 254.580, 280.250], ["M9", 254.580, 286.250],
-  ["M9", 259.580, 274.250], ["M9", 259.580, 280.250], ["M9", 259.580, 286.250], ["M9", 264.580, 274.250],
-  ["M9", 264.580, 280.250], ["M9", 264.580, 286.250], ["M9", 304.580, 24.250], ["M9", 304.580, 30.250],
-  ["M9", 304.580, 36.250], ["M9", 309.580, 24.250], ["M9", 309.580, 30.250], ["M9", 309.580, 36.250],
-  ["M9", 314.580, 24.250], ["M9", 314.580, 30.250], ["M9", 314.580, 36.250], ["M9", 304.580, 124.250],
-  ["M9", 304.580, 130.250], ["M9", 304.580, 136.250], ["M9", 309.580, 124.250], ["M9", 309.580, 130.250],
-  ["M9", 309.580, 136.250], ["M9", 314.580, 124.250], ["M9", 314.580, 130.250], ["M9", 314.580, 136.250],
-  ["M9", 304.580, 224.250], ["M9", 304.580, 230.250], ["M9", 304.580, 236.250], ["M9", 309.580, 224.250],
-  ["M9", 309.580, 230.250], ["M9", 309.580, 236.250], ["M9", 314.580, 224.250], ["M9", 314.580, 230.250],
-  ["M9", 314.580, 236.250], ["M9", 354.580, 74.250], ["M9", 354.580, 80.250], ["M9", 354.580, 86.250],
-  ["M9", 359.580, 74.250], ["M9", 359.580, 80.250], ["M9", 359.580, 86.250], ["M9", 364.580, 74.250],
-  ["M9", 364.580, 80.250], ["M9", 364.580, 86.250], ["M9", 354.580, 174.250], ["M9", 354.580, 180.250],
-  ["M9", 354.580, 186.250], ["M9", 359.580, 174.250], ["M9", 359.580, 180.250], ["M9", 359.580, 186.250],
-  ["M9", 364.580, 174.250], ["M9", 364.580, 180.250], ["M9", 364.580, 186.250], ["M9", 354.580, 274.250],
-  ["M9", 354.580, 280.250], ["M9", 354.580, 286.250], ["M9", 359.580, 274.250], ["M9", 359.580, 280.250],
-  ["M9", 359.580, 286.250], ["M9", 364.580, 274.250], ["M9", 364.580, 280.250], ["M9", 364.580, 286.250],
-  ["M9", 404.580, 24.250], ["M9", 404.580, 30.250], ["M9", 404.580, 36.250], ["M9", 409.580, 24.250],
-  ["M9", 409.580, 30.250], ["M9", 409.580, 36.250], ["M9", 414.580, 24.250], ["M9", 414.580, 30.250],
-  ["M9", 414.580, 36.250], ["M9", 404.580, 124.250], ["M9", 404.580, 130.250], ["M9", 404.580, 136.250],
-  ["M9", 409.580, 124.250], ["M9", 409.580, 130.250], ["M9", 409.580, 136.250], ["M9", 414.580, 124.250],
-  ["M9", 414.580, 130.250], ["M9", 414.580, 136.250], ["M9", 404.580, 224.250], ["M9", 404.580, 230.250],
-  ["M9", 404.580, 236.250], ["M9", 409.580, 224.250], ["M9", 409.580, 230.250], ["M9", 409.580, 236.250],
-  ["M9", 414.580, 224.250], ["M9", 414.580, 230.250], ["M9", 414.580, 236.250], ["M9", 454.580, 74.250],
-  ["M9", 454.580, 80.250], ["M9", 454.580, 86.250], ["M9", 459.580, 74.250], ["M9", 459.580, 80.250],
-  ["M9", 459.580, 86.250], ["M9", 464.580, 74.250], ["M9", 464.580, 80.250], ["M9", 464.580, 86.250],
-  ["M9", 454.580, 174.250], ["M9", 454.580, 180.250], ["M9", 454.580, 186.250], ["M9", 459.580, 174.250],
-  ["M9", 459.580, 180.250], ["M9", 459.580, 186.250], ["M9", 464.580, 174.250], ["M9", 464.580, 180.250],
-  ["M9", 464.580, 186.250], ["M9", 454.580, 274.250], ["M9", 454.580, 280.250], ["M9", 454.580, 286.250],
-  ["M9", 459.580, 274.250], ["M9", 459.580, 280.250], ["M9", 459.580, 286.250], ["M9", 464.580, 274.250],
-  ["M9", 464.580, 280.250], ["M9", 464.580, 286.250], ["M9", 504.580, 24.250], ["M9", 504.580, 30.250],
-  ["M9", 504.580, 36.250], ["M9", 509.580, 24.250], ["M9", 509.580, 30.250], ["M9", 509.580, 36.250],
-  ["M9", 514.580, 24.250], ["M9", 514.580, 30.250], ["M9", 514.580, 36.250], ["M9", 504.580, 124.250],
-  ["M9", 504.580, 130.250], ["M9", 504.580, 136.250], ["M9", 509.580, 124.250], ["M9", 509.580, 130.250],
-  ["M9", 509.580, 136.250], ["M9", 514.580, 124.250], ["M9", 514.580, 130.250], ["M9", 514.580, 136.250],
-  ["M9", 504.580, 224.250], ["M9", 504.580, 230.250], ["M9", 504.580, 236.250], ["M9", 509.580, 224.250],
-  ["M9", 509.580, 230.250], ["M9", 509.580, 236.250], ["M9", 514.580, 224.250], ["M9", 514.580, 230.250],
-  ["M9", 514.580, 236.250],
+  ["M9", 19.580, 18.310], ["M9", 19.580, 24.310], ["M9", 19.580, 30.310], ["M9", 24.580, 18.310],
+  ["M9", 24.580, 24.310], ["M9", 24.580, 30.310], ["M9", 29.580, 18.310], ["M9", 29.580, 24.310],
+  ["M9", 29.580, 30.310], ["M9", 19.580, 118.310], ["M9", 19.580, 124.310], ["M9", 19.580, 130.310],
+  ["M9", 24.580, 118.310], ["M9", 24.580, 124.310], ["M9", 24.580, 130.310], ["M9", 29.580, 118.310],
+  ["M9", 29.580, 124.310], ["M9", 29.580, 130.310], ["M9", 19.580, 218.310], ["M9", 19.580, 224.310],
+  ["M9", 19.580, 230.310], ["M9", 24.580, 218.310], ["M9", 24.580, 224.310], ["M9", 24.580, 230.310],
+  ["M9", 29.580, 218.310], ["M9", 29.580, 224.310], ["M9", 29.580, 230.310], ["M9", 69.580, 68.310],
+  ["M9", 69.580, 74.310], ["M9", 69.580, 80.310], ["M9", 74.580, 68.310], ["M9", 74.580, 74.310],
+  ["M9", 74.580, 80.310], ["M9", 79.580, 68.310], ["M9", 79.580, 74.310], ["M9", 79.580, 80.310],
+  ["M9", 69.580, 168.310], ["M9", 69.580, 174.310], ["M9", 69.580, 180.310], ["M9", 74.580, 168.310],
+  ["M9", 74.580, 174.310], ["M9", 74.580, 180.310], ["M9", 79.580, 168.310], ["M9", 79.580, 174.310],
+  ["M9", 79.580, 180.310], ["M9", 69.580, 268.310], ["M9", 69.580, 274.310], ["M9", 69.580, 280.310],
+  ["M9", 74.580, 268.310], ["M9", 74.580, 274.310], ["M9", 74.580, 280.310], ["M9", 79.580, 268.310],
+  ["M9", 79.580, 274.310], ["M9", 79.580, 280.310], ["M9", 119.580, 18.310], ["M9", 119.580, 24.310],
+  ["M9", 119.580, 30.310], ["M9", 124.580, 18.310], ["M9", 124.580, 24.310], ["M9", 124.580, 30.310],
+  ["M9", 129.580, 18.310], ["M9", 129.580, 24.310], ["M9", 129.580, 30.310], ["M9", 119.580, 118.310],
+  ["M9", 119.580, 124.310], ["M9", 119.580, 130.310], ["M9", 124.580, 118.310], ["M9", 124.580, 124.310],
+  ["M9", 124.580, 130.310], ["M9", 129.580, 118.310], ["M9", 129.580, 124.310], ["M9", 129.580, 130.310],
+  ["M9", 119.580, 218.310], ["M9", 119.580, 224.310], ["M9", 119.580, 230.310], ["M9", 124.580, 218.310],
+  ["M9", 124.580, 224.310], ["M9", 124.580, 230.310], ["M9", 129.580, 218.310], ["M9", 129.580, 224.310],
+  ["M9", 129.580, 230.310], ["M9", 169.580, 68.310], ["M9", 169.580, 74.310], ["M9", 169.580, 80.310],
+  ["M9", 174.580, 68.310], ["M9", 174.580, 74.310], ["M9", 174.580, 80.310], ["M9", 179.580, 68.310],
+  ["M9", 179.580, 74.310], ["M9", 179.580, 80.310], ["M9", 169.580, 168.310], ["M9", 169.580, 174.310],
+  ["M9", 169.580, 180.310], ["M9", 174.580, 168.310], ["M9", 174.580, 174.310], ["M9", 174.580, 180.310],
+  ["M9", 179.580, 168.310], ["M9", 179.580, 174.310], ["M9", 179.580, 180.310], ["M9", 169.580, 268.310],
+  ["M9", 169.580, 274.310], ["M9", 169.580, 280.310], ["M9", 174.580, 268.310], ["M9", 174.580, 274.310],
+  ["M9", 174.580, 280.310], ["M9", 179.580, 268.310], ["M9", 179.580, 274.310], ["M9", 179.580, 280.310],
+  ["M9", 219.580, 18.310], ["M9", 219.580, 24.310], ["M9", 219.580, 30.310], ["M9", 224.580, 18.310],
+  ["M9", 224.580, 24.310], ["M9", 224.580, 30.310], ["M9", 229.580, 18.310], ["M9", 229.580, 24.310],
+  ["M9", 229.580, 30.310], ["M9", 219.580, 118.310], ["M9", 219.580, 124.310], ["M9", 219.580, 130.310],
+  ["M9", 224.580, 118.310], ["M9", 224.580, 124.310], ["M9", 224.580, 130.310], ["M9", 229.580, 118.310],
+  ["M9", 229.580, 124.310], ["M9", 229.580, 130.310], ["M9", 219.580, 218.310], ["M9", 219.580, 224.310],
+  ["M9", 219.580, 230.310], ["M9", 224.580, 218.310], ["M9", 224.580, 224.310], ["M9", 224.580, 230.310],
+  ["M9", 229.580, 218.310], ["M9", 229.580, 224.310], ["M9", 229.580, 230.310], ["M9", 269.580, 68.310],
+  ["M9", 269.580, 74.310], ["M9", 269.580, 80.310], ["M9", 274.580, 68.310], ["M9", 274.580, 74.310],
+  ["M9", 274.580, 80.310], ["M9", 279.580, 68.310], ["M9", 279.580, 74.310], ["M9", 279.580, 80.310],
+  ["M9", 269.580, 168.310], ["M9", 269.580, 174.310], ["M9", 269.580, 180.310], ["M9", 274.580, 168.310],
+  ["M9", 274.580, 174.310], ["M9", 274.580, 180.310], ["M9", 279.580, 168.310], ["M9", 279.580, 174.310],
+  ["M9", 279.580, 180.310], ["M9", 269.580, 268.310], ["M9", 269.580, 274.310], ["M9", 269.580, 280.310],
+  ["M9", 274.580, 268.310], ["M9", 274.580, 274.310], ["M9", 274.580, 280.310], ["M9", 279.580, 268.310],
+  ["M9", 279.580, 274.310], ["M9", 279.580, 280.310], ["M9", 319.580, 18.310], ["M9", 319.580, 24.310],
+  ["M9", 319.580, 30.310], ["M9", 324.580, 18.310], ["M9", 324.580, 24.310], ["M9", 324.580, 30.310],
+  ["M9", 329.580, 18.310], ["M9", 329.580, 24.310], ["M9", 329.580, 30.310], ["M9", 319.580, 118.310],
+  ["M9", 319.580, 124.310], ["M9", 319.580, 130.310], ["M9", 324.580, 118.310], ["M9", 324.580, 124.310],
+  ["M9", 324.580, 130.310], ["M9", 329.580, 118.310], ["M9", 329.580, 124.310], ["M9", 329.580, 130.310],
+  ["M9", 319.580, 218.310], ["M9", 319.580, 224.310], ["M9", 319.580, 230.310], ["M9", 324.580, 218.310],
+  ["M9", 324.580, 224.310], ["M9", 324.580, 230.310], ["M9", 329.580, 218.310], ["M9", 329.580, 224.310],
+  ["M9", 329.580, 230.310], ["M9", 369.580, 68.310], ["M9", 369.580, 74.310], ["M9", 369.580, 80.310],
+  ["M9", 374.580, 68.310], ["M9", 374.580, 74.310], ["M9", 374.580, 80.310], ["M9", 379.580, 68.310],
+  ["M9", 379.580, 74.310], ["M9", 379.580, 80.310], ["M9", 369.580, 168.310], ["M9", 369.580, 174.310],
+  ["M9", 369.580, 180.310], ["M9", 374.580, 168.310], ["M9", 374.580, 174.310], ["M9", 374.580, 180.310],
+  ["M9", 379.580, 168.310], ["M9", 379.580, 174.310], ["M9", 379.580, 180.310], ["M9", 369.580, 268.310],
+  ["M9", 369.580, 274.310], ["M9", 369.580, 280.310], ["M9", 374.580, 268.310], ["M9", 374.580, 274.310],
+  ["M9", 374.580, 280.310], ["M9", 379.580, 268.310], ["M9", 379.580, 274.310], ["M9", 379.580, 280.310],
+  ["M9", 419.580, 18.310], ["M9", 419.580, 24.310], ["M9", 419.580, 30.310], ["M9", 424.580, 18.310],
+  ["M9", 424.580, 24.310], ["M9", 424.580, 30.310], ["M9", 429.580, 18.310], ["M9", 429.580, 24.310],
+  ["M9", 429.580, 30.310], ["M9", 419.580, 118.310], ["M9", 419.580, 124.310], ["M9", 419.580, 130.310],
+  ["M9", 424.580, 118.310], ["M9", 424.580, 124.310], ["M9", 424.580, 130.310], ["M9", 429.580, 118.310],
+  ["M9", 429.580, 124.310], ["M9", 429.580, 130.310], ["M9", 419.580, 218.310], ["M9", 419.580, 224.310],
+  ["M9", 419.580, 230.310], ["M9", 424.580, 218.310], ["M9", 424.580, 224.310], ["M9", 424.580, 230.310],
+  ["M9", 429.580, 218.310], ["M9", 429.580, 224.310], ["M9", 429.580, 230.310], ["M9", 469.580, 68.310],
+  ["M9", 469.580, 74.310], ["M9", 469.580, 80.310], ["M9", 474.580, 68.310], ["M9", 474.580, 74.310],
+  ["M9", 474.580, 80.310], ["M9", 479.580, 68.310], ["M9", 479.580, 74.310], ["M9", 479.580, 80.310],
+  ["M9", 469.580, 168.310], ["M9", 469.580, 174.310], ["M9", 469.580, 180.310], ["M9", 474.580, 168.310],
+  ["M9", 474.580, 174.310], ["M9", 474.580, 180.310], ["M9", 479.580, 168.310], ["M9", 479.580, 174.310],
+  ["M9", 479.580, 180.310], ["M9", 469.580, 268.310], ["M9", 469.580, 274.310], ["M9", 469.580, 280.310],
+  ["M9", 474.580, 268.310], ["M9", 474.580, 274.310], ["M9", 474.580, 280.310], ["M9", 479.580, 268.310],
+  ["M9", 479.580, 274.310], ["M9", 479.580, 280.310],
 ]
 sources.VSS = [
-  ["M9", 7.080, 74.250], ["M9", 7.080, 80.250], ["M9", 7.080, 86.250], ["M9", 12.080, 74.250],
-  ["M9", 12.080, 80.250], ["M9", 12.080, 86.250], ["M9", 17.080, 74.250], ["M9", 17.080, 80.250],
-  ["M9", 17.080, 86.250], ["M9", 7.080, 174.250], ["M9", 7.080, 180.250], ["M9", 7.080, 186.250],
-  ["M9", 12.080, 174.250], ["M9", 12.080, 180.250], ["M9", 12.080, 186.250], ["M9", 17.080, 174.250],
-  ["M9", 17.080, 180.250], ["M9", 17.080, 186.250], ["M9", 7.080, 274.250], ["M9", 7.080, 280.250],
-  ["M9", 7.080, 286.250], ["M9", 12.080, 274.250], ["M9", 12.080, 280.250], ["M9", 12.080, 286.250],
-  ["M9", 17.080, 274.250], ["M9", 17.080, 280.250], ["M9", 17.080, 286.250], ["M9", 57.080, 24.250],
-  ["M9", 57.080, 30.250], ["M9", 57.080, 36.250], ["M9", 62.080, 24.250], ["M9", 62.080, 30.250],
-  ["M9", 62.080, 36.250], ["M9", 67.080, 24.250], ["M9", 67.080, 30.250], ["M9", 67.080, 36.250],
-  ["M9", 57.080, 124.250], ["M9", 57.080, 130.250], ["M9", 57.080, 136.250], ["M9", 62.080, 124.250],
-  ["M9", 62.080, 130.250], ["M9", 62.080, 136.250], ["M9", 67.080, 124.250], ["M9", 67.080, 130.250],
-  ["M9", 67.080, 136.250], ["M9", 57.080, 224.250], ["M9", 57.080, 230.250], ["M9", 57.080, 236.250],
-  ["M9", 62.080, 224.250], ["M9", 62.080, 230.250], ["M9", 62.080, 236.250], ["M9", 67.080, 224.250],
-  ["M9", 67.080, 230.250], ["M9", 67.080, 236.250], ["M9", 107.080, 74.250], ["M9", 107.080, 80.250],
-  ["M9", 107.080, 86.250], ["M9", 112.080, 74.250], ["M9", 112.080, 80.250], ["M9", 112.080, 86.250],
-  ["M9", 117.080, 74.250], ["M9", 117.080, 80.250], ["M9", 117.080, 86.250], ["M9", 107.080, 174.250],
-  ["M9", 107.080, 180.250], ["M9", 107.080, 186.250], ["M9", 112.080, 174.250], ["M9", 112.080, 180.250],
-  ["M9", 112.080, 186.250], ["M9", 117.080, 174.250], ["M9", 117.080, 180.250], ["M9", 117.080, 186.250],
-  ["M9", 107.080, 274.250], ["M9", 107.080, 280.250], ["M9", 107.080, 286.250], ["M9", 112.080, 274.250],
-  ["M9", 112.080, 280.250], ["M9", 112.080, 286.250], ["M9", 117.080, 274.250], ["M9", 117.080, 280.250],
-  ["M9", 117.080, 286.250], ["M9", 157.080, 24.250], ["M9", 157.080, 30.250], ["M9", 157.080, 36.250],
-  ["M9", 162.080, 24.250], ["M9", 162.080, 30.250], ["M9", 162.080, 36.250], ["M9", 167.080, 24.250],
-  ["M9", 167.080, 30.250], ["M9", 167.080, 36.250], ["M9", 157.080, 124.250], ["M9", 157.080, 130.250],
-  ["M9", 157.080, 136.250], ["M9", 162.080, 124.250], ["M9", 162.080, 130.250], ["M9", 162.080, 136.250],
-  ["M9", 167.080, 124.250], ["M9", 167.080, 130.250], ["M9", 167.080, 136.250], ["M9", 157.080, 224.250],
-  ["M9", 157.080, 230.250], ["M9", 157.080, 236.250], ["M9", 162.080, 224.250], ["M9", 162.080, 230.250],
-  ["M9", 162.080, 236.250], ["M9", 167.080, 224.250], ["M9", 167.080, 230.250], ["M9", 167.080, 236.250],
-  ["M9", 207.080, 74.250], ["M9", 207.080, 80.250], ["M9", 207.080, 86.250], ["M9", 212.080, 74.250],
-  ["M9", 212.080, 80.250], ["M9", 212.080, 86.250], ["M9", 217.080, 74.250], ["M9", 217.080, 80.250],
-  ["M9", 217.080, 86.250], ["M9", 207.080, 174.250], ["M9", 207.080, 180.250], ["M9", 207.080, 186.250],
-  ["M9", 212.080, 174.250], ["M9", 212.080, 180.250], ["M9", 212.080, 186.250], ["M9", 217.080, 174.250],
-  ["M9", 217.080, 180.250], ["M9", 217.080, 186.250], ["M9", 207.080, 274.250], ["M9", 207.080, 280.250],
-  ["M9", 207.080, 286.250], ["M9", 212.080, 274.250], ["M9", 212.080, 280.250], ["M9", 212.080, 286.250],
-  ["M9", 217.080, 274.250], ["M9", 217.080, 280.250], ["M9", 217.080, 286.250], ["M9", 257.080, 24.250],
-  ["M9", 257.080, 30.250], ["M9", 257.080, 36.250], ["M9", 262.080, 24.250], ["M9", 262.080, 30.250],
-  ["M9", 262.080, 36.250], ["M9", 267.080, 24.250], ["M9", 267.080, 30.250], ["M9", 267.080, 36.250],
-  ["M9", 257.080, 124.250], ["M9", 257.080, 130.250], ["M9", 257.080, 136.250], ["M9", 262.080, 124.250],
-  ["M9", 262.080, 130.250], ["M9", 262.080, 136.250], ["M9", 267.080, 124.250], ["M9", 267.080, 130.250],
-  ["M9", 267.080, 136.250], ["M9", 257.080, 224.250], ["M9", 257.080, 230.250], ["M9", 257.080, 236.250],
-  ["M9", 262.080, 224.250], ["M9", 262.080, 230.250], ["M9", 262.080, 236.250], ["M9", 267.080, 224.250],
-  ["M9", 267.080, 230.250], ["M9", 267.080, 236.250], ["M9", 307.080, 74.250], ["M9", 307.080, 80.250],
-  ["M9", 307.080, 86.250], ["M9", 312.080, 74.250], ["M9", 312.080, 80.250], ["M9", 312.080, 86.250],
-  ["M9", 317.080, 74.250], ["M9", 317.080, 80.250], ["M9", 317.080, 86.250], ["M9", 307.080, 174.250],
-  ["M9", 307.080, 180.250], ["M9", 307.080, 186.250], ["M9", 312.080, 174.250], ["M9", 312.080, 180.250],
-  ["M9", 312.080, 186.250], ["M9", 317.080, 174.250], ["M9", 317.080, 180.250], ["M9", 317.080, 186.250],
-  ["M9", 307.080, 274.250], ["M9", 307.080, 280.250], ["M9", 307.080, 286.250], ["M9", 312.080, 274.250],
-  ["M9", 312.080, 280.250], ["M9", 312.080, 286.250], ["M9", 317.080, 274.250], ["M9", 317.080, 280.250],
-  ["M9", 317.080, 286.250], ["M9", 357.080, 24.250], ["M9", 357.080, 30.250], ["M9", 357.080, 36.250],
-  ["M9", 362.080, 24.250], ["M9", 362.080, 30.250], ["M9", 362.080, 36.250], ["M9", 367.080, 24.250],
-  ["M9", 367.080, 30.250], ["M9", 367.080, 36.250], ["M9", 357.080, 124.250], ["M9", 357.080, 130.250],
-  ["M9", 357.080, 136.250], ["M9", 362.080, 124.250], ["M9", 362.080, 130.250], ["M9", 362.080, 136.250],
-  ["M9", 367.080, 124.250], ["M9", 367.080, 130.250], ["M9", 367.080, 136.250], ["M9", 357.080, 224.250],
-  ["M9", 357.080, 230.250], ["M9", 357.080, 236.250], ["M9", 362.080, 224.250], ["M9", 362.080, 230.250],
-  ["M9", 362.080, 236.250], ["M9", 367.080, 224.250], ["M9", 367.080, 230.250], ["M9", 367.080, 236.250],
-  ["M9", 407.080, 74.250], ["M9", 407.080, 80.250], ["M9", 407.080, 86.250], ["M9", 412.080, 74.250],
-  ["M9", 412.080, 80.250], ["M9", 412.080, 86.250], ["M9", 417.080, 74.250], ["M9", 417.080, 80.250],
-  ["M9", 417.080, 86.250], ["M9", 407.080, 174.250], ["M9", 407.080, 180.250], ["M9", 407.080, 186.250],
-  ["M9", 412.080, 174.250], ["M9", 412.080, 180.250], ["M9", 412.080, 186.250], ["M9", 417.080, 174.250],
-  ["M9", 417.080, 180.250], ["M9", 417.080, 186.250], ["M9", 407.080, 274.250], ["M9", 407.080, 280.250],
-  ["M9", 407.080, 286.250], ["M9", 412.080, 274.250], ["M9", 412.080, 280.250], ["M9", 412.080, 286.250],
-  ["M9", 417.080, 274.250], ["M9", 417.080, 280.250], ["M9", 417.080, 286.250], ["M9", 457.080, 24.250],
-  ["M9", 457.080, 30.250], ["M9", 457.080, 36.250], ["M9", 462.080, 24.250], ["M9", 462.080, 30.250],
-  ["M9", 462.080, 36.250], ["M9", 467.080, 24.250], ["M9", 467.080, 30.250], ["M9", 467.080, 36.250],
-  ["M9", 457.080, 124.250], ["M9", 457.080, 130.250], ["M9", 457.080, 136.250], ["M9", 462.080, 124.250],
-  ["M9", 462.080, 130.250], ["M9", 462.080, 136.250], ["M9", 467.080, 124.250], ["M9", 467.080, 130.250],
-  ["M9", 467.080, 136.250], ["M9", 457.080, 224.250], ["M9", 457.080, 230.250], ["M9", 457.080, 236.250],
-  ["M9", 462.080, 224.250], ["M9", 462.080, 230.250], ["M9", 462.080, 236.250], ["M9", 467.080, 224.250],
-  ["M9", 467.080, 230.250], ["M9", 467.080, 236.250], ["M9", 507.080, 74.250], ["M9", 507.080, 80.250],
-  ["M9", 507.080, 86.250], ["M9", 512.080, 74.250], ["M9", 512.080, 80.250], ["M9", 512.080, 86.250],
-  ["M9", 517.080, 74.250], ["M9", 517.080, 80.250], ["M9", 517.080, 86.250], ["M9", 507.080, 174.250],
-  ["M9", 507.080, 180.250], ["M9", 507.080, 186.250], ["M9", 512.080, 174.250], ["M9", 512.080, 180.250],
-  ["M9", 512.080, 186.250], ["M9", 517.080, 174.250], ["M9", 517.080, 180.250], ["M9", 517.080, 186.250],
-  ["M9", 507.080, 274.250], ["M9", 507.080, 280.250], ["M9", 507.080, 286.250], ["M9", 512.080, 274.250],
-  ["M9", 512.080, 280.250], ["M9", 512.080, 286.250], ["M9", 517.080, 274.250], ["M9", 517.080, 280.250],
-  ["M9", 517.080, 286.250],
+  ["M9", 22.080, 68.310], ["M9", 22.080, 74.310], ["M9", 22.080, 80.310], ["M9", 27.080, 68.310],
+  ["M9", 27.080, 74.310], ["M9", 27.080, 80.310], ["M9", 32.080, 68.310], ["M9", 32.080, 74.310],
+  ["M9", 32.080, 80.310], ["M9", 22.080, 168.310], ["M9", 22.080, 174.310], ["M9", 22.080, 180.310],
+  ["M9", 27.080, 168.310], ["M9", 27.080, 174.310], ["M9", 27.080, 180.310], ["M9", 32.080, 168.310],
+  ["M9", 32.080, 174.310], ["M9", 32.080, 180.310], ["M9", 22.080, 268.310], ["M9", 22.080, 274.310],
+  ["M9", 22.080, 280.310], ["M9", 27.080, 268.310], ["M9", 27.080, 274.310], ["M9", 27.080, 280.310],
+  ["M9", 32.080, 268.310], ["M9", 32.080, 274.310], ["M9", 32.080, 280.310], ["M9", 72.080, 18.310],
+  ["M9", 72.080, 24.310], ["M9", 72.080, 30.310], ["M9", 77.080, 18.310], ["M9", 77.080, 24.310],
+  ["M9", 77.080, 30.310], ["M9", 82.080, 18.310], ["M9", 82.080, 24.310], ["M9", 82.080, 30.310],
+  ["M9", 72.080, 118.310], ["M9", 72.080, 124.310], ["M9", 72.080, 130.310], ["M9", 77.080, 118.310],
+  ["M9", 77.080, 124.310], ["M9", 77.080, 130.310], ["M9", 82.080, 118.310], ["M9", 82.080, 124.310],
+  ["M9", 82.080, 130.310], ["M9", 72.080, 218.310], ["M9", 72.080, 224.310], ["M9", 72.080, 230.310],
+  ["M9", 77.080, 218.310], ["M9", 77.080, 224.310], ["M9", 77.080, 230.310], ["M9", 82.080, 218.310],
+  ["M9", 82.080, 224.310], ["M9", 82.080, 230.310], ["M9", 122.080, 68.310], ["M9", 122.080, 74.310],
+  ["M9", 122.080, 80.310], ["M9", 127.080, 68.310], ["M9", 127.080, 74.310], ["M9", 127.080, 80.310],
+  ["M9", 132.080, 68.310], ["M9", 132.080, 74.310], ["M9", 132.080, 80.310], ["M9", 122.080, 168.310],
+  ["M9", 122.080, 174.310], ["M9", 122.080, 180.310], ["M9", 127.080, 168.310], ["M9", 127.080, 174.310],
+  ["M9", 127.080, 180.310], ["M9", 132.080, 168.310], ["M9", 132.080, 174.310], ["M9", 132.080, 180.310],
+  ["M9", 122.080, 268.310], ["M9", 122.080, 274.310], ["M9", 122.080, 280.310], ["M9", 127.080, 268.310],
+  ["M9", 127.080, 274.310], ["M9", 127.080, 280.310], ["M9", 132.080, 268.310], ["M9", 132.080, 274.310],
+  ["M9", 132.080, 280.310], ["M9", 172.080, 18.310], ["M9", 172.080, 24.310], ["M9", 172.080, 30.310],
+  ["M9", 177.080, 18.310], ["M9", 177.080, 24.310], ["M9", 177.080, 30.310], ["M9", 182.080, 18.310],
+  ["M9", 182.080, 24.310], ["M9", 182.080, 30.310], ["M9", 172.080, 118.310], ["M9", 172.080, 124.310],
+  ["M9", 172.080, 130.310], ["M9", 177.080, 118.310], ["M9", 177.080, 124.310], ["M9", 177.080, 130.310],
+  ["M9", 182.080, 118.310], ["M9", 182.080, 124.310], ["M9", 182.080, 130.310], ["M9", 172.080, 218.310],
+  ["M9", 172.080, 224.310], ["M9", 172.080, 230.310], ["M9", 177.080, 218.310], ["M9", 177.080, 224.310],
+  ["M9", 177.080, 230.310], ["M9", 182.080, 218.310], ["M9", 182.080, 224.310], ["M9", 182.080, 230.310],
+  ["M9", 222.080, 68.310], ["M9", 222.080, 74.310], ["M9", 222.080, 80.310], ["M9", 227.080, 68.310],
+  ["M9", 227.080, 74.310], ["M9", 227.080, 80.310], ["M9", 232.080, 68.310], ["M9", 232.080, 74.310],
+  ["M9", 232.080, 80.310], ["M9", 222.080, 168.310], ["M9", 222.080, 174.310], ["M9", 222.080, 180.310],
+  ["M9", 227.080, 168.310], ["M9", 227.080, 174.310], ["M9", 227.080, 180.310], ["M9", 232.080, 168.310],
+  ["M9", 232.080, 174.310], ["M9", 232.080, 180.310], ["M9", 222.080, 268.310], ["M9", 222.080, 274.310],
+  ["M9", 222.080, 280.310], ["M9", 227.080, 268.310], ["M9", 227.080, 274.310], ["M9", 227.080, 280.310],
+  ["M9", 232.080, 268.310], ["M9", 232.080, 274.310], ["M9", 232.080, 280.310], ["M9", 272.080, 18.310],
+  ["M9", 272.080, 24.310], ["M9", 272.080, 30.310], ["M9", 277.080, 18.310], ["M9", 277.080, 24.310],
+  ["M9", 277.080, 30.310], ["M9", 282.080, 18.310], ["M9", 282.080, 24.310], ["M9", 282.080, 30.310],
+  ["M9", 272.080, 118.310], ["M9", 272.080, 124.310], ["M9", 272.080, 130.310], ["M9", 277.080, 118.310],
+  ["M9", 277.080, 124.310], ["M9", 277.080, 130.310], ["M9", 282.080, 118.310], ["M9", 282.080, 124.310],
+  ["M9", 282.080, 130.310], ["M9", 272.080, 218.310], ["M9", 272.080, 224.310], ["M9", 272.080, 230.310],
+  ["M9", 277.080, 218.310], ["M9", 277.080, 224.310], ["M9", 277.080, 230.310], ["M9", 282.080, 218.310],
+  ["M9", 282.080, 224.310], ["M9", 282.080, 230.310], ["M9", 322.080, 68.310], ["M9", 322.080, 74.310],
+  ["M9", 322.080, 80.310], ["M9", 327.080, 68.310], ["M9", 327.080, 74.310], ["M9", 327.080, 80.310],
+  ["M9", 332.080, 68.310], ["M9", 332.080, 74.310], ["M9", 332.080, 80.310], ["M9", 322.080, 168.310],
+  ["M9", 322.080, 174.310], ["M9", 322.080, 180.310], ["M9", 327.080, 168.310], ["M9", 327.080, 174.310],
+  ["M9", 327.080, 180.310], ["M9", 332.080, 168.310], ["M9", 332.080, 174.310], ["M9", 332.080, 180.310],
+  ["M9", 322.080, 268.310], ["M9", 322.080, 274.310], ["M9", 322.080, 280.310], ["M9", 327.080, 268.310],
+  ["M9", 327.080, 274.310], ["M9", 327.080, 280.310], ["M9", 332.080, 268.310], ["M9", 332.080, 274.310],
+  ["M9", 332.080, 280.310], ["M9", 372.080, 18.310], ["M9", 372.080, 24.310], ["M9", 372.080, 30.310],
+  ["M9", 377.080, 18.310], ["M9", 377.080, 24.310], ["M9", 377.080, 30.310], ["M9", 382.080, 18.310],
+  ["M9", 382.080, 24.310], ["M9", 382.080, 30.310], ["M9", 372.080, 118.310], ["M9", 372.080, 124.310],
+  ["M9", 372.080, 130.310], ["M9", 377.080, 118.310], ["M9", 377.080, 124.310], ["M9", 377.080, 130.310],
+  ["M9", 382.080, 118.310], ["M9", 382.080, 124.310], ["M9", 382.080, 130.310], ["M9", 372.080, 218.310],
+  ["M9", 372.080, 224.310], ["M9", 372.080, 230.310], ["M9", 377.080, 218.310], ["M9", 377.080, 224.310],
+  ["M9", 377.080, 230.310], ["M9", 382.080, 218.310], ["M9", 382.080, 224.310], ["M9", 382.080, 230.310],
+  ["M9", 422.080, 68.310], ["M9", 422.080, 74.310], ["M9", 422.080, 80.310], ["M9", 427.080, 68.310],
+  ["M9", 427.080, 74.310], ["M9", 427.080, 80.310], ["M9", 432.080, 68.310], ["M9", 432.080, 74.310],
+  ["M9", 432.080, 80.310], ["M9", 422.080, 168.310], ["M9", 422.080, 174.310], ["M9", 422.080, 180.310],
+  ["M9", 427.080, 168.310], ["M9", 427.080, 174.310], ["M9", 427.080, 180.310], ["M9", 432.080, 168.310],
+  ["M9", 432.080, 174.310], ["M9", 432.080, 180.310], ["M9", 422.080, 268.310], ["M9", 422.080, 274.310],
+  ["M9", 422.080, 280.310], ["M9", 427.080, 268.310], ["M9", 427.080, 274.310], ["M9", 427.080, 280.310],
+  ["M9", 432.080, 268.310], ["M9", 432.080, 274.310], ["M9", 432.080, 280.310], ["M9", 472.080, 18.310],
+  ["M9", 472.080, 24.310], ["M9", 472.080, 30.310], ["M9", 477.080, 18.310], ["M9", 477.080, 24.310],
+  ["M9", 477.080, 30.310], ["M9", 482.080, 18.310], ["M9", 482.080, 24.310], ["M9", 482.080, 30.310],
+  ["M9", 472.080, 118.310], ["M9", 472.080, 124.310], ["M9", 472.080, 130.310], ["M9", 477.080, 118.310],
+  ["M9", 477.080, 124.310], ["M9", 477.080, 130.310], ["M9", 482.080, 118.310], ["M9", 482.080, 124.310],
+  ["M9", 482.080, 130.310], ["M9", 472.080, 218.310], ["M9", 472.080, 224.310], ["M9", 472.080, 230.310],
+  ["M9", 477.080, 218.310], ["M9", 477.080, 224.310], ["M9", 477.080, 230.310], ["M9", 482.080, 218.310],
+  ["M9", 482.080, 224.310], ["M9", 482.080, 230.310],
 ]

@@ -14,17 +14,27 @@ The picture is the merge slice after routing and fill (`make final-slice`,
 record in `runs/slice_route.rst`): macros dark grey, ports red, the
 registers of each unit in its own colour.
 
+<img src="runs/vwc_final.png" width="600" alt="routed top level">
+
+The top after routing and fill (top run 10 in `runs/top_route.rst`, drawn by
+`flow/pnr_image.tcl` and `flow/pnr_image.py` from its final database): the
+four slices and the egress macros dark grey, ports red, the top's registers
+by unit.
+
 ## Status
 
-The design is not signed off. The slice has been taken through scan
-stitching, clock tree, routing, an ECO on the routed layout, fill and GDS,
-and its recorded full `signoff run` passes every check but two: setup misses
-by 2.7 ps on one endpoint, and 12 pins are over the slew limit. The top's
-first detailed route (top run 8) is of a global route that had no repair
-after it, so its timing is far from met, and it is not the layout that
-`make` builds from this commit; at this commit it has no GDS or sign-off run
-yet. The present global-route script has been run on the top (run 9) and
-ends 508 ps short of setup. Every miss stands in `signoff/pending`.
+The design is not signed off. The slice passes its full `signoff run`
+(SIGNOFF PASS, slice run 4, after the second round of the ECO on its routed
+layout). The top has its first routed layout, GDS and full sign-off run (top
+run 1, SIGNOFF FAIL: 19 checks pass). Its misses are setup by up to 517 ps
+and hold by up to 47 ps in func, the combinational APB read and a pclk to clk
+hold path in shift, port skew at the fabric output registers, 267 slew pins,
+six router shorts (which fail routing, LVS and DRC), M4 spacing markers over
+one mirrored fakeram inside the slices, and IR drop of 4.47% against 2%. The
+top was built on slice run 3's views, not on those of slice run 4. Its layout
+was made outside make, by the commands of the flow's stages, and is not the
+layout that `make` builds from this commit. Every miss stands in
+`signoff/pending`, with its figure and cause.
 
 RTL freeze: the RTL is frozen at commit `1ff56e2` (the fix of P11). A later
 RTL change needs a reason from a report, a review finding or a failing test.
@@ -34,29 +44,30 @@ at SS (0.63 V, 100 C).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup slack, slice | 0 at sign-off | -2.7 ps (1 of 15,184 endpoints), func at SS | `runs/signoff_runs.rst`, slice run 3 (commit `6cb6f83`, after the ECO) |
-| hold slack, slice | 0 at SS and FF | +3.3 ps at FF, +25.9 ps at SS, in func and shift | `runs/signoff_runs.rst`, slice run 3 (commit `6cb6f83`) |
+| setup slack, slice | 0 at sign-off | +5.25 ps, func at SS | `runs/signoff_runs.rst`, slice run 4 (ECO round of commit `85e2fbf`) |
+| hold slack, slice | 0 at SS and FF | +9.7 ps at FF, +25.8 ps at SS, in func and shift | `runs/signoff_runs.rst`, slice run 4 |
+| setup and hold, top | 0 at sign-off | setup -517.2 ps (func, SS), hold -46.8 ps (func, FF), -312.6 ps (shift, SS) | `runs/signoff_runs.rst`, top run 1 |
 | setup slack at placement | at least -47 ps | slice +22.4 ps, top -18.1 ps | `runs/pnr_slice_placement.rst` run 4 (commit `5fe71ec`), `runs/pnr_top_placement.rst` run 7 (commit `1d580f2`) |
-| clock-pin slew, slice | at most 60 ps at TT | 45.9 ps | `runs/signoff_runs.rst`, slice run 3 (commit `6cb6f83`) |
-| slew, slice | at most 0.32 ns | 12 pins over, worst 0.3546 ns at SS | `runs/signoff_runs.rst`, slice run 3 (commit `6cb6f83`) |
-| FP16 records per 1,000 cycles | at least 4000 | 4000.0 | testbench `+test=virus`, CI on commit `29c809d` |
-| lines per 1,000 cycles | at least 500 | 500.1 | testbench `+test=virus`, CI on commit `29c809d` |
+| clock-pin slew | at most 60 ps at TT | slice 45.9 ps; top 51.0 ps | `runs/signoff_runs.rst`, slice run 4, top run 1 |
+| slew | at most 0.32 ns | slice 0 pins over (worst 0.2881 ns); top 267 pins over (worst 0.933 ns) | `runs/signoff_runs.rst`, slice run 4, top run 1 |
+| FP16 records per 1,000 cycles | at least 4000 | 4000.0 | testbench `+test=virus`, CI on commit `29c809d`; sign-off runs slice 4 and top 1 |
+| lines per 1,000 cycles | at least 500 | 500.1 | testbench `+test=virus`, CI on commit `29c809d`; sign-off runs slice 4 and top 1 |
 | line latency | at most 14 cycles | 13 | testbench `+test=latency`, CI on commit `29c809d` |
 | testbench | every run passes | 11 of 11 at both levels, from zero, all ones and random starts | `make check`, function steps, CI on commit `29c809d`; random starts on commit `1ff56e2` (review table, P11) |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | `make check`, coverage steps, CI on commit `29c809d` |
-| mutants | 26 of 30, 14 of 20 in control | top 29 and 19, slice 28 and 16 (pass) | `signoff run --only lock,design,bench,mutants` at both levels on the bench of commit `29c809d` |
-| SLVT share | at most 35% | slice 0.56%, top 2.49% (at its clock tree), block 1.17% | `make check-slvt` on slice run 1's layout and top run 7's clock tree (commit `1d580f2`) |
-| slice outline | 54% utilization, aspect 1.5 to 2 | 191.7 x 120.69 um, 51.7% at the floorplan, 57.4% routed, aspect 1.59 | `make check-floorplan` on slice run 1's layout (commit `1d580f2`) |
-| top outline | channels at most 12 um | 501.8 x 298.6 um, channels 11.77 um | `make check-floorplan` on top run 7's clock tree (commit `1d580f2`) |
-| scan | eight chains a level, shift through every chain | slice 891 to 892 flops a chain, flushed on the final netlist; top not run on a final netlist | `make scan-sim-slice` on slice run 3's netlist (commit `6cb6f83`) |
-| IR drop at virus power | 0.4% slice, 2.0% top, 2.4% flat | slice 0.312% at 46.48 mW (estimate: macro power from the plan); top and flat not measured, 0.70% at the top's floorplan (estimate) | `runs/signoff_runs.rst`, slice run 3 (commit `6cb6f83`); `runs/pnr_early_ir.rst` |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | `make check`, coverage steps, CI on commit `29c809d`; sign-off runs slice 4 and top 1 |
+| mutants | 26 of 30, 14 of 20 in control | top 29 and 19, slice 28 and 16 (pass) | sign-off runs slice 4 and top 1 |
+| SLVT share | at most 35% | slice 0.81%, top 4.55%, block 1.99% | `make check-slvt` on slice run 4's and top run 1's layouts |
+| slice outline | 54% utilization, aspect 1.5 to 2 | 191.7 x 120.69 um, 54.0% at the floorplan, 57.48% routed, aspect 1.59 | `make check-floorplan` on slice run 4's layout |
+| top outline | channels at most 12 um | 501.8 x 298.6 um, channels 11.772 um, 73.63% utilization | `make check-floorplan` on top run 1's layout |
+| scan | eight chains a level, shift through every chain | slice 891 to 892 flops a chain, top 4,932 to 4,933 (through the slices), flushed on the final netlists | `make scan-sim-slice` on slice run 3's netlist, `make scan-sim-top` on top run 1's |
+| IR drop at virus power | 0.4% slice, 2.0% top, 2.4% flat | slice 0.312% at 46.48 mW; top 4.47% at 282.52 mW (estimates: macro power from the plan) | `runs/signoff_runs.rst`, slice run 4, top run 1 (its ir check again, on the present feed points) |
 
 Closed: the specification and interface manual, the protocol models, the
 RTL at full size and frozen, the testbench with coverage, the constraints,
-scan stitching, the slice to GDS with its clock-pin slew and hold, and CI.
-Open: the slice's last setup and slew misses, the top's repair after global
-routing and its timing, the flat checks that need both levels, and the virus
-transitions on 40 internal buses, which `signoff/pending` lists.
+scan stitching, the slice to GDS and SIGNOFF PASS, and CI. Open: the top's
+timing, slew, IR drop and router shorts, the slices' M4 markers over the
+mirrored fakeram, a top built on the signed slice, the flat checks' misses,
+and the virus transitions on 40 internal buses, which `signoff/pending` lists.
 
 ## Building and testing
 
