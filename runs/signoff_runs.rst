@@ -307,13 +307,15 @@ and the commit of this record:
   at 0 with ``scan_en``; the slice reads ``scan_in`` only at its flops' scan
   inputs. ``signoff run signoff/vwc.toml --only equiv,rtl,ir --record -j 4
   --out build/signoff/vwc.post`` then passed both (eight compare points of
-  ``u_steer.lane_slice`` rest on random cycles).
+  ``u_steer.lane_slice`` rest on random cycles). Its ``record`` item stopped
+  with "the checks that ran gave no figure", so ``runs/signoff.csv`` holds the
+  figures of run 1 alone.
 * ``ir`` stopped: the feed points in ``signoff/vwc.toml`` had been copied from
   the power grid stage of an earlier, wider outline and lay beyond the die.
   They are now the present outline's ``reports/power_sources.toml``. On the
   same layout the drop is then 4.47% on VDD (31.3 mV at ``place12153``,
   (456.46, 136.35) um, between the egress macros) and 4.05% on VSS, against
-  2% (``build/signoff/vwc.ir``, the same check in the post run).
+  2% (``build/signoff/vwc.ir``, and the same in ``build/signoff/vwc.post``).
 
 The misses, each in ``signoff/pending``:
 
@@ -354,6 +356,19 @@ scan-sim-top`` passed on this run's netlist (8 of 8 chains of 4,932 to 4,933
 flops, 591 s of simulation), and so did ``make xsim-top`` (4 of 4).
 ``make check-slvt``: 4.55% at the top, 1.88% for the block; ``make
 check-floorplan``: clean, 73.63% utilization, channels 11.772 um.
+
+``make flat-ir FLAT_TOP_OUT=build/signoff/vwc.pir`` (the top's power and ir
+checks again with the present feed points, ``signoff run --only power,ir``,
+since the flat check needs the power note and the drop of one run) with slice
+run 3 passed: the worst slice is ``u_slice1``, 13.431 mV at its pins plus
+2.181 mV inside, 2.230% against 2.4% (2.788% at 1.25 times against 3%). The
+top's own worst drop, 31.3 mV (4.47%), lies in the narrow channel between
+the egress macros, outside the slices. The maps at 1.25 times
+(``make build/flat/ir_maps/vwc.log`` on the same run, and
+``build/flat/ir_maps/vwc_slice.log`` on slice run 4) are
+``runs/vwc_ir_vdd.png`` and ``runs/vwc_ir_vss.png`` (39.2 and 35.4 mV at
+their worst bins) and ``runs/vwc_slice_ir_vdd.png`` and
+``runs/vwc_slice_ir_vss.png`` (2.726 and 2.571 mV).
 
 Before this run, the top's trials and routes (none of which reached a final
 layout) are in Top clock tree and routing.

@@ -60,13 +60,13 @@ at SS (0.63 V, 100 C).
 | slice outline | 54% utilization, aspect 1.5 to 2 | 191.7 x 120.69 um, 54.0% at the floorplan, 57.48% routed, aspect 1.59 | `make check-floorplan` on slice run 4's layout |
 | top outline | channels at most 12 um | 501.8 x 298.6 um, channels 11.772 um, 73.63% utilization | `make check-floorplan` on top run 1's layout |
 | scan | eight chains a level, shift through every chain | slice 891 to 892 flops a chain, top 4,932 to 4,933 (through the slices), flushed on the final netlists | `make scan-sim-slice` on slice run 3's netlist, `make scan-sim-top` on top run 1's |
-| IR drop at virus power | 0.4% slice, 2.0% top, 2.4% flat | slice 0.312% at 46.48 mW; top 4.47% at 282.52 mW (estimates: macro power from the plan) | `runs/signoff_runs.rst`, slice run 4, top run 1 (its ir check again, on the present feed points) |
+| IR drop at virus power | 0.4% slice, 2.0% top, 2.4% flat | slice 0.312% at 46.48 mW; top 4.47% at 282.52 mW, worst between the egress macros; flat 2.230% at the slices (estimates: macro power from the plan) | `runs/signoff_runs.rst`, slice run 4, top run 1 (its ir check again, on the present feed points), `make flat-ir` |
 
 Closed: the specification and interface manual, the protocol models, the
 RTL at full size and frozen, the testbench with coverage, the constraints,
 scan stitching, the slice to GDS and SIGNOFF PASS, and CI. Open: the top's
 timing, slew, IR drop and router shorts, the slices' M4 markers over the
-mirrored fakeram, a top built on the signed slice, the flat checks' misses,
+mirrored fakeram, a top built on the signed slice, flat timing,
 and the virus transitions on 40 internal buses, which `signoff/pending` lists.
 
 ## Building and testing
