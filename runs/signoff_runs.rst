@@ -237,7 +237,9 @@ place of slice run 3's. The verdict was::
 The DRC windows of this run are not those of top run 1, which found M4.S.2
 markers over the mirrored fakeram ``u_data.granule[2]`` inside two slices;
 whether this layout has them there has not been checked. The top has not been
-built on this run's views yet: top run 1 used slice run 3's.
+built on this run's views yet: top run 1 used slice run 3's. ``make
+scan-sim-slice`` (8 of 8 chains) and ``make xsim-slice`` (2 of 2) passed on
+this run's netlist.
 
 Top
 ---

@@ -59,7 +59,7 @@ at SS (0.63 V, 100 C).
 | SLVT share | at most 35% | slice 0.81%, top 4.55%, block 1.99% | `make check-slvt` on slice run 4's and top run 1's layouts |
 | slice outline | 54% utilization, aspect 1.5 to 2 | 191.7 x 120.69 um, 54.0% at the floorplan, 57.48% routed, aspect 1.59 | `make check-floorplan` on slice run 4's layout |
 | top outline | channels at most 12 um | 501.8 x 298.6 um, channels 11.772 um, 73.63% utilization | `make check-floorplan` on top run 1's layout |
-| scan | eight chains a level, shift through every chain | slice 891 to 892 flops a chain, top 4,932 to 4,933 (through the slices), flushed on the final netlists | `make scan-sim-slice` on slice run 3's netlist, `make scan-sim-top` on top run 1's |
+| scan | eight chains a level, shift through every chain | slice 891 to 892 flops a chain, top 4,932 to 4,933 (through the slices), flushed on the final netlists | `make scan-sim-slice` on slice run 4's netlist, `make scan-sim-top` on top run 1's (which holds slice run 3's) |
 | IR drop at virus power | 0.4% slice, 2.0% top, 2.4% flat | slice 0.312% at 46.48 mW; top 4.47% at 282.52 mW, worst between the egress macros; flat 2.230% at the slices (estimates: macro power from the plan) | `runs/signoff_runs.rst`, slice run 4, top run 1 (its ir check again, on the present feed points), `make flat-ir` |
 
 Closed: the specification and interface manual, the protocol models, the
@@ -84,7 +84,7 @@ placed slice and on the synthesized top.
 | `make synth-slice`, `make synth-top` | Yosys synthesis of each level |
 | `make place-slice`, `make place-top` | floorplan, scan swap, power grid and placement |
 | `make final-slice`, `make final-top` | scan chains, clock tree, routing, the ECO stage, fill, DEF, netlist, SPEF and GDS |
-| `make eco-slice`, `make eco-top` | the ECO on the routed layout (enabled for the slice only): clock-pin slew at TT, then slew, setup and hold on extracted parasitics |
+| `make eco-slice`, `make eco-top` | the ECO on the routed layout, two rounds, each on the extraction of the round before (enabled for the slice only): clock-pin slew at TT, then slew, setup and hold on extracted parasitics, and drivers upsized where slew is still near the limit |
 | `make handoff` | GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC of both levels in `build/handoff` |
 | `make signoff` | every level to GDS, `signoff run` on both, then the project's own checks below |
 | `make scan-sim-slice`, `make scan-sim-top` | a pattern shifted through every chain of the final netlist (Icarus) |
