@@ -123,7 +123,9 @@ build tree from global routes ... found route to 1 pins, expected 20"), first
 in ``repair_timing -setup`` and then in the ``repair_design`` after hold
 repair, on nets that the first round had rerouted. Setup repair now skips
 buffering, cloning and buffer removal, and that ``repair_design`` is caught.
-The slew mend was added in this round: ``repair_design`` had counted the
+A first try of the slew mend looked its drivers up by their unescaped names,
+found none and upsized nothing; it was stopped and run again with the lookup
+mended. The slew mend was added in this round: ``repair_design`` had counted the
 QN nets of ``u_tag.t1_set_below`` as repaired and changed nothing, since the
 session has no wire estimate of its own and judges a net by wire-load
 models (EST-0027).

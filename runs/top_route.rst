@@ -221,7 +221,7 @@ detailed route (twelve threads) through the fifth iteration.
      - 5
      - 10
      - 15
-     - 17 to 29
+     - 16 to 29
    * - violations
      - 25,013
      - 4,382
