@@ -235,8 +235,12 @@ place of slice run 3's. The verdict was::
      - lines 100%, branches 100%
 
 The DRC windows of this run are not those of top run 1, which found M4.S.2
-markers over the mirrored fakeram ``u_data.granule[2]`` inside two slices;
-whether this layout has them there has not been checked. The top has not been
+markers over the mirrored fakeram ``u_data.granule[2]`` inside two slices.
+This layout has the same shapes there (read from its GDS in KLayout): a
+column of M4 wire ends at slice-local x 157.702 um, 36 nm from VIA45 landings
+that end at x 157.666 um, against the deck's 40 nm. The router's own check,
+which the routing check runs, passes them. The pass of this run stands as the
+command gave it, and the markers are listed under the top's drc row. The top has not been
 built on this run's views yet: top run 1 used slice run 3's. ``make
 scan-sim-slice`` (8 of 8 chains) and ``make xsim-slice`` (2 of 2) passed on
 this run's netlist.
@@ -345,7 +349,8 @@ The misses, each in ``signoff/pending``:
   the edge of ``u_slice3``.
 * DRC: M4.S.2 at 20 points inside ``u_slice0`` and ``u_slice3``, all at one
   slice-local spot over the mirrored fakeram ``u_data.granule[2]``, which
-  slice run 3's windows did not draw; and M6.AUX.3 at the egress short.
+  slice run 3's windows did not draw: M4 wire ends 36 nm from VIA45
+  landings, against 40 nm; and M6.AUX.3 at the egress short.
 * IR drop, as above.
 * Levels: slice run 3, whose views the top used, is not SIGNOFF PASS.
 

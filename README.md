@@ -30,7 +30,8 @@ run 1, SIGNOFF FAIL: 19 checks pass). Its misses are setup by up to 517 ps
 and hold by up to 47 ps in func, the combinational APB read and a pclk to clk
 hold path in shift, port skew at the fabric output registers, 267 slew pins,
 six router shorts (which fail routing, LVS and DRC), M4 spacing markers over
-one mirrored fakeram inside the slices, and IR drop of 4.47% against 2%. The
+one mirrored fakeram inside the slices (also in slice run 4's layout, in
+windows that its own run did not draw), and IR drop of 4.47% against 2%. The
 top was built on slice run 3's views, not on those of slice run 4. Its layout
 was made outside make, by the commands of the flow's stages, and is not the
 layout that `make` builds from this commit. Every miss stands in
