@@ -245,3 +245,38 @@ in under a minute on eight threads) and the GDS merge with the slice's GDS of
 slice run 3. These steps and the install of trial B's tree, run 9's global
 route and run 10's route into the top's build folder ran by the commands of
 ``mk/pnr.mk``, not by make (see Slice ECO on the routed layout for why).
+
+Top ECO trial 1 on run 10's layout
+----------------------------------
+
+The ECO scripts of this record's commit (``flow/eco_clock.tcl`` and
+``flow/eco.tcl``, not enabled at the top in ``mk/pnr.mk``) ran once on run
+10's routed database in ``build/pnr/top_eco1``, with six threads, from 05:09
+on 2026-12-26, beside top sign-off run 1. Its first tries stopped in the slew
+mend on a macro bus pin and on the port ``test_mode``, then with DPL-0036 on
+4,996 cells among locked ones; the script was mended after each
+(``flow/eco.tcl``) and the second session was run again.
+
+On its own extraction the first session read 25 clock pins over 50 ps at TT
+and upsized three drivers. The second session started at -517.15 ps setup
+and -46.81 ps hold, with the setup cut through the lockup latches as in the
+flow:
+
+* ``repair_design``: 221 slew violations, 110 buffers in 213 nets.
+* Setup repair by sizing, Vt and pin swaps only: 2,150 endpoints, -286.2 to
+  -192.0 ps on the ECO's estimate, 2,235 cells resized, 1,101 endpoints left.
+* Hold repair: 3,361 buffers, -47.6 to +2.4 ps (RSZ-0064: not all within
+  the 10 ps margin).
+* Slew mend: 207 pins over 288 ps; 47 drivers upsized, many others already
+  at their family's largest size (long-wire buffers, lockup latches).
+* 4,996 cells legalized within 110 x 70 um, 9,334 nets stripped and routed
+  again. The router stopped once on DRT-1231 and went on after 85 wires were
+  cleared.
+
+The detailed route read 40,360 violations after its first pass and 10,117
+after the first iteration, and then held at about 8,500 for ten short
+iterations (8,504 at the eleventh), most of them shorts on M2 to M6. The run
+was stopped at 08:45 as not converging, and its database was not kept as a
+result. Setup was far from met even on the ECO's estimate: at the top an ECO
+of sizing alone cannot reach the long-wire paths, which need placement and
+pin changes.
