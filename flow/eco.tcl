@@ -125,11 +125,12 @@ proc slew_violators {} {
 # design lists the pins near it as well. It stays set for the rest of this session, so the
 # last report below counts against it.
 proc mend_slew {block fraction} {
-  set_max_transition [expr {320.0 * $fraction}] [current_design]
+  set target [expr {320.0 * $fraction}]
+  set_max_transition $target [current_design]
   set swapped 0
   for {set pass 1} {$pass <= 3} {incr pass} {
     set pins [slew_violators]
-    utl::info FLW 718 "slew mend pass $pass: [llength $pins] pins over [expr {round(320 * $fraction)}] ps"
+    utl::info FLW 718 "slew mend pass $pass: [llength $pins] pins over [expr {round($target)}] ps"
     if {[llength $pins] == 0} {
       break
     }
