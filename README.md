@@ -46,22 +46,22 @@ at SS (0.63 V, 100 C).
 | target | specification | measured | source |
 |---|---|---|---|
 | setup slack, slice | 0 at sign-off | +5.25 ps, func at SS | `runs/signoff_runs.rst`, slice run 4 (ECO round of commit `85e2fbf`) |
-| hold slack, slice | 0 at SS and FF | +9.7 ps at FF, +25.8 ps at SS, in func and shift | `runs/signoff_runs.rst`, slice run 4 |
-| setup and hold, top | 0 at sign-off | setup -517.2 ps (func, SS), hold -46.8 ps (func, FF), -312.6 ps (shift, SS) | `runs/signoff_runs.rst`, top run 1 |
+| hold slack, slice | 0 at SS and FF | +9.7 ps at FF, +25.8 ps at SS, in func and shift | `runs/signoff_runs.rst`, slice run 4 (ECO round of commit `85e2fbf`) |
+| setup and hold, top | 0 at sign-off | setup -517.2 ps (func, SS), hold -46.8 ps (func, FF), -312.6 ps (shift, SS) | `runs/signoff_runs.rst`, top run 1 (commit `9744e48`, layout of top run 10) |
 | setup slack at placement | at least -47 ps | slice +22.4 ps, top -18.1 ps | `runs/pnr_slice_placement.rst` run 4 (commit `5fe71ec`), `runs/pnr_top_placement.rst` run 7 (commit `1d580f2`) |
-| clock-pin slew | at most 60 ps at TT | slice 45.9 ps; top 51.0 ps | `runs/signoff_runs.rst`, slice run 4, top run 1 |
-| slew | at most 0.32 ns | slice 0 pins over (worst 0.2881 ns); top 267 pins over (worst 0.933 ns) | `runs/signoff_runs.rst`, slice run 4, top run 1 |
-| FP16 records per 1,000 cycles | at least 4000 | 4000.0 | testbench `+test=virus`, CI on commit `29c809d`; sign-off runs slice 4 and top 1 |
-| lines per 1,000 cycles | at least 500 | 500.1 | testbench `+test=virus`, CI on commit `29c809d`; sign-off runs slice 4 and top 1 |
+| clock-pin slew | at most 60 ps at TT | slice 45.9 ps; top 51.0 ps | `runs/signoff_runs.rst`, slice run 4, top run 1 (commit `9744e48`) |
+| slew | at most 0.32 ns | slice 0 pins over (worst 0.2881 ns); top 267 pins over (worst 0.933 ns) | `runs/signoff_runs.rst`, slice run 4, top run 1 (commit `9744e48`) |
+| FP16 records per 1,000 cycles | at least 4000 | 4000.0 | testbench `+test=virus`, CI on commit `29c809d`; sign-off runs slice 4 and top 1 (commit `9744e48`) |
+| lines per 1,000 cycles | at least 500 | 500.1 | testbench `+test=virus`, CI on commit `29c809d`; sign-off runs slice 4 and top 1 (commit `9744e48`) |
 | line latency | at most 14 cycles | 13 | testbench `+test=latency`, CI on commit `29c809d` |
 | testbench | every run passes | 11 of 11 at both levels, from zero, all ones and random starts | `make check`, function steps, CI on commit `29c809d`; random starts on commit `1ff56e2` (review table, P11) |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | `make check`, coverage steps, CI on commit `29c809d`; sign-off runs slice 4 and top 1 |
-| mutants | 26 of 30, 14 of 20 in control | top 29 and 19, slice 28 and 16 (pass) | sign-off runs slice 4 and top 1 |
-| SLVT share | at most 35% | slice 0.81%, top 4.55%, block 1.99% | `make check-slvt` on slice run 4's and top run 1's layouts |
-| slice outline | 54% utilization, aspect 1.5 to 2 | 191.7 x 120.69 um, 54.0% at the floorplan, 57.48% routed, aspect 1.59 | `make check-floorplan` on slice run 4's layout |
-| top outline | channels at most 12 um | 501.8 x 298.6 um, channels 11.772 um, 73.63% utilization | `make check-floorplan` on top run 1's layout |
-| scan | eight chains a level, shift through every chain | slice 891 to 892 flops a chain, top 4,932 to 4,933 (through the slices), flushed on the final netlists | `make scan-sim-slice` on slice run 4's netlist, `make scan-sim-top` on top run 1's (which holds slice run 3's) |
-| IR drop at virus power | 0.4% slice, 2.0% top, 2.4% flat | slice 0.312% at 46.48 mW; top 4.47% at 282.52 mW, worst between the egress macros; flat 2.230% at the slices (estimates: macro power from the plan) | `runs/signoff_runs.rst`, slice run 4, top run 1 (its ir check again, on the present feed points), `make flat-ir` |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | `make check`, coverage steps, CI on commit `29c809d`; sign-off runs slice 4 and top 1 (commit `9744e48`) |
+| mutants | 26 of 30, 14 of 20 in control | top 29 and 19, slice 28 and 16 (pass) | sign-off runs slice 4 and top 1 (commit `9744e48`) |
+| SLVT share | at most 35% | slice 0.81%, top 4.55%, block 1.99% | `make check-slvt` of commit `85e2fbf` on slice run 4's and top run 1's layouts |
+| slice outline | 54% utilization, aspect 1.5 to 2 | 191.7 x 120.69 um, 54.0% at the floorplan, 57.48% routed, aspect 1.59 | `make check-floorplan` of commit `85e2fbf` on slice run 4's layout |
+| top outline | channels at most 12 um | 501.8 x 298.6 um, channels 11.772 um, 73.63% utilization | `make check-floorplan` of commit `85e2fbf` on top run 1's layout |
+| scan | eight chains a level, shift through every chain | slice 891 to 892 flops a chain, top 4,932 to 4,933 (through the slices), flushed on the final netlists | `make scan-sim-slice` of commit `ec1a883` on slice run 4's netlist, `make scan-sim-top` of commit `85e2fbf` on top run 1's (which holds slice run 3's) |
+| IR drop at virus power | 0.4% slice, 2.0% top, 2.4% flat | slice 0.312% at 46.48 mW; top 4.47% at 282.52 mW, worst between the egress macros; flat 2.230% at the slices (estimates: macro power from the plan) | `runs/signoff_runs.rst`, slice run 4, top run 1 (its ir check again, on the present feed points of commit `3421d36`), `make flat-ir` of commit `3421d36` |
 
 Closed: the specification and interface manual, the protocol models, the
 RTL at full size and frozen, the testbench with coverage, the constraints,
