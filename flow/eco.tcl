@@ -82,6 +82,19 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 80 \
   -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -max_utilization 80
+
+# Hold between pclk and clk in scan shift
+# The shift constraints clock pclk and clk from the tester in phase, so the paths that
+# cross between them have a hold check in shift mode, which the functional constraints cut
+# (top sign-off run 2: -106.8 ps at FF into the configuration copies). The cuts are lifted
+# for one more hold pass. Both clocks rise at time zero, the edge pair that shift mode
+# checks: on top run 11 this session's setting reported the worst of these paths at
+# -106.77 ps at FF. A level with one clock has nothing to lift.
+if {[llength [get_clocks -quiet pclk]] == 1} {
+  unset_path_exceptions -hold -from [get_clocks pclk] -to [get_clocks clk]
+  unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks pclk]
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -max_utilization 80
+}
 # The same incomplete trees can stop repair_design after the hold buffers (RSZ-0074 on
 # net2033 in the slice's second round). Its changes up to there stand, and the slew mend
 # below reads the extraction, not those trees.

@@ -54,7 +54,7 @@ repair_design
 detailed_placement -max_displacement $legal_reach
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/5_1_congestion_timing.rpt
 
-# hold again on the routed estimate, where no ECO follows (HOLD_ROUTED_MARGIN_PS)
+# hold again on the routed estimate, where the level sets HOLD_ROUTED_MARGIN_PS
 # At the top, the boundary paths from the slices into the egress met hold by 16 ps on the
 # placement estimate and missed it by 11 ps on the routed one (top run 11), and by 25 ps
 # once extracted (top run 1). A margin of 40 ps on the placement estimate instead ran out of

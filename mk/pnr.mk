@@ -193,7 +193,7 @@ LEVEL_LAYER_vwc_slice := $(SLICE_TOP_LAYER)
 LEVEL_LAYER_vwc := $(TOP_TOP_LAYER)
 LEVEL_VIEWS_vwc := $(SLICE_LEF) $(PNR_SLICE)/vwc_slice_ss.lib $(PNR_SLICE)/vwc_slice_ff.lib \
   $(PNR_SLICE)/reports/chains.tsv $(PNR_SLICE)/reports/clock_latency.txt
-# The top has no ECO yet, so its hold is repaired again on the routed estimate, and its
+# The top's hold is repaired again on the routed estimate, ahead of its ECO, and its
 # memories are clocked a little ahead of the registers (flow/route_global.tcl, flow/cts.tcl).
 LEVEL_TUNING_vwc := HOLD_ROUTED_MARGIN_PS=8 MACRO_CLOCK_LEAD_PS=30
 LEVEL_ENV_vwc = $(TOP_BLOCK) SLICE_CHAINS=$(PNR_SLICE)/reports/chains.tsv \
@@ -242,17 +242,17 @@ $(BUILD)/%/5_2_route.odb: $(BUILD)/%/5_2_route.hash
 
 # ECO on the routed layout: clock-pin slew at TT, then slew, setup and hold at SS and FF on
 # extracted parasitics, with only the changed nets routed again. A level that the ECO is not
-# enabled for passes its routed database on unchanged. At the top it is not enabled yet: the
-# ECO's detailed route passes over the whole die again, which the top's first routed run had
-# no time for (runs, slice ECO and top routing).
+# enabled for passes its routed database on unchanged. Each round extracts the layout that
+# the round before left. Slice run 3 had one round, which met setup on its own extraction by
+# 0.46 ps and left 12 slew pins (runs, slice run 3). The top has one round, since its
+# detailed route passes over the whole die again (runs, top ECO).
 ECO_vwc_slice := yes
-ECO_vwc := no
-# Each round extracts the layout that the round before left. Slice run 3 had one round,
-# which met setup on its own extraction by 0.46 ps and left 12 slew pins (runs, slice run 3).
-ECO_ROUNDS := 2
+ECO_vwc := yes
+ECO_ROUNDS_vwc_slice := 2
+ECO_ROUNDS_vwc := 1
 
 $(BUILD)/%/5_3_eco.hash: $(BUILD)/%/5_2_route.odb pnr-inputs
-	$(call pnr_stamp,$< $(LEVEL_VIEWS_$*) $(LEVEL_SDC_$*) $(ECO_SCRIPTS) $(PNR_SETUP),$(PNR_VT) $(LEVEL_LAYER_$*) eco=$(ECO_$*) rounds=$(ECO_ROUNDS))
+	$(call pnr_stamp,$< $(LEVEL_VIEWS_$*) $(LEVEL_SDC_$*) $(ECO_SCRIPTS) $(PNR_SETUP),$(PNR_VT) $(LEVEL_LAYER_$*) eco=$(ECO_$*) rounds=$(ECO_ROUNDS_$*))
 
 $(BUILD)/%/5_3_eco.odb: $(BUILD)/%/5_3_eco.hash
 	@mkdir -p $(@D)/logs $(@D)/reports
@@ -260,7 +260,7 @@ $(BUILD)/%/5_3_eco.odb: $(BUILD)/%/5_3_eco.hash
 	  echo "ECO not enabled for $*: the routed database goes on unchanged" | tee $(@D)/logs/5_3_eco.log; \
 	  cp $(@D)/5_2_route.odb $@; exit 0; fi; \
 	in=$(@D)/5_2_route.odb; \
-	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	for round in $$(seq 1 $(ECO_ROUNDS_$*)); do \
 	  out=$(@D)/5_3_eco_r$$round.odb; \
 	  echo "openroad flow/eco_clock.tcl, round $$round"; \
 	  $(PNR_ENV) INPUT=$$in SPEF=$(@D)/5_3_eco_r$$round.spef ECO_CLOCK=$(@D)/reports/eco_clock_r$$round.txt \

@@ -87,7 +87,7 @@ placed slice and on the synthesized top.
 | `make synth-slice`, `make synth-top` | Yosys synthesis of each level |
 | `make place-slice`, `make place-top` | floorplan, scan swap, power grid and placement |
 | `make final-slice`, `make final-top` | scan chains, clock tree, routing, the ECO stage, fill, DEF, netlist, SPEF and GDS |
-| `make eco-slice`, `make eco-top` | the ECO on the routed layout, two rounds, each on the extraction of the round before (enabled for the slice only): clock-pin slew at TT, then slew, setup and hold on extracted parasitics, and drivers upsized where slew is still near the limit |
+| `make eco-slice`, `make eco-top` | the ECO on the routed layout, two rounds at the slice and one at the top, each on the extraction of the round before: clock-pin slew at TT, then slew, setup and hold on extracted parasitics (at the top also the shift-mode hold between pclk and clk), and drivers upsized where slew is still near the limit |
 | `make handoff` | GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC of both levels in `build/handoff` |
 | `make signoff` | every level to GDS, `signoff run` on both, then the project's own checks below |
 | `make scan-sim-slice`, `make scan-sim-top` | a pattern shifted through every chain of the final netlist (Icarus) |
