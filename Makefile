@@ -8,6 +8,8 @@ export TMPDIR := /tmp
 THREADS ?= 8
 BUILD := build
 
+# The files are read in name order, and a rule reads the variables of the files before it:
+# mk/pnr_handoff.mk comes after mk/pnr.mk.
 include $(sort $(wildcard mk/*.mk))
 
 .PHONY: help
