@@ -32,6 +32,53 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 302 "[llength $macro_pins] macro clock pins taken off the tree"
 
+# west and east register groups (CLOCK_SPLIT_X_UM, off unless the level sets it)
+# The tree builder centres the register tree on its sinks, which at the top lie mostly in
+# the egress. The few free-running registers west of the spine then hung on long branches,
+# clocked up to 144 ps after the median at the tree (top run 11). With a root buffer at
+# the centroid of each side, the builder makes a tree for each (top run 13 trial).
+if {[info exists ::env(CLOCK_SPLIT_X_UM)]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set split_x [expr {int($::env(CLOCK_SPLIT_X_UM) * $dbu)}]
+  set sides {west {} east {}}
+  foreach pin [$clock_net getITerms] {
+    set inst [$pin getInst]
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    dict lappend sides [expr {$x < $split_x ? "west" : "east"}] $pin
+  }
+  set root_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  dict for {side pins} $sides {
+    if {[llength $pins] == 0} {
+      utl::error FLW 312 "no free-running register on the $side side of x = $::env(CLOCK_SPLIT_X_UM) um"
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+      lassign [[$pin getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $pins]
+    set buffer [odb::dbInst_create $block $root_master clkroot_$side]
+    set net [odb::dbNet_create $block clknet_root_$side]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $clock_net
+    [$buffer findITerm Y] connect $net
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $net
+    }
+    $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 313 [format "%s registers: %d, root buffer at (%.1f, %.1f) um" $side $count \
+      [expr {double($sum_x) / $count / $dbu}] [expr {double($sum_y) / $count / $dbu}]]
+  }
+  detailed_placement
+}
+
 # clock tree
 repair_clock_inverters
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
