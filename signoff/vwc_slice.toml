@@ -1,5 +1,9 @@
 include = "signoff/vwc_slice.limits.toml"
 design = "designs/vwc_slice.json"
+# every tool of the run gets three times its time-out: the rtl check of slice sign-off runs 5
+# and 6 (full runs beside other work) left 18 registers undecided and 256 unmatched and
+# failed, while the same check alone passed on the same files (runs, sign-off runs)
+patience = 3
 
 [files]
 synth = "build/vwc_slice/1_synth.v"
