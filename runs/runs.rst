@@ -350,3 +350,39 @@ it, and the DRC count is the detailed router's. Area is the design area that
      - 0
      - 0
      - 72.20% utilization
+   * - slice sign-off run 6, recorded, on run 5's layout (:doc:`signoff_runs`)
+     - ``vwc_slice``
+     - full sign-off run, recorded, SIGNOFF FAIL (rtl check only)
+     - +5.25 ps (func, SS, extracted)
+     - 0
+     - +9.7 ps (FF)
+     - 0
+     - 0
+     - 57.48% utilization
+   * - top run 12, ECO round on run 11's routed layout, finish and GDS (:doc:`top_route`)
+     - ``vwc``
+     - GDS
+     - -82.4 ps (own extraction, new wires estimated)
+     - -17.0 ns
+     - +10.0 ps (func and the shift relation)
+     - not read
+     - 0 after 7 iterations
+     - 72.25% utilization
+   * - top sign-off run 3, on run 12's layout, whole run, recorded (:doc:`signoff_runs`)
+     - ``vwc``
+     - full sign-off run, recorded, SIGNOFF FAIL (rtl; electrical on its pending row only)
+     - -88.6 ps (func, SS, extracted)
+     - -25.2 ns
+     - -6.9 ps (func, FF); -80.2 ps (shift, FF)
+     - 0
+     - 0
+     - 72.42% utilization
+   * - top run 13 trial, clock tree with west and east register trees on run 11's placement (:doc:`top_route`)
+     - ``vwc``
+     - clock tree with repairs; global route still running when this record was written
+     - -79.3 ps after the tree
+     - -27.3 ns
+     - -9.3 ps after the tree
+     - 0
+     - not run
+     - 108,992 um2, 72%

@@ -277,6 +277,35 @@ then passed again on the same files, beside the two top runs. The cause of the
 failed run has not been found. Its figures replaced slice run 4's in
 ``runs/signoff.csv``.
 
+Slice run 6
+-----------
+
+``signoff run signoff/vwc_slice.toml -j 4 --record --out
+build/signoff/vwc_slice`` on main (commit ``88b3a87``), from 16:56 on
+2026-12-26, on slice run 5's files again, beside top run 12's ECO on ten
+threads. It took 7,206 s. Every figure equals run 5's recorded run but the
+rtl check's simulation time, and the rtl check failed again, in the same way::
+
+   SIGNOFF FAIL vwc_slice (not signed off): 26 passed; failed: rtl
+
+256 of 7,132 registers' next states differ (``u_tag.way_valid``), six RTL
+registers have no partner (``u_tag.valid_pend_set``, which synthesis merged
+into an equal register: neither netlist holds the name), and 18 registers are
+undecided. The check's work folder again holds a second, optimised reading of
+the RTL, and its proof problem (``rtl/abc.aig``, 26,844 bytes) is smaller than
+that of the passing runs (47,705 bytes). Passing runs on the same netlist,
+RTL and synthesis netlist: the full run of slice run 5 in a second checkout on commit
+``9cb3677``, ``--only rtl`` on ``c568666`` (138 s), and ``--only equiv,rtl``
+on this commit with the patience setting below (149 s, one point on random
+cycles). Since ``9cb3677`` no slice RTL, slice configuration or design file
+changed; the top's APB RTL and four lines of the top's bench, through which
+the slice is tested, did. The cause has not been found.
+
+``signoff/vwc_slice.toml`` now sets ``patience = 3`` (every tool's time-out
+three times), as the top's configuration does, in case the full runs' rtl
+check runs out of time beside the other checks. A full run with it
+(``--out build/signoff/vwc_slice.p3``, not recorded) started at 19:05.
+
 Top
 ---
 
@@ -495,3 +524,111 @@ ps at SS in func, the same path as the top's own run; hold +6.1 ps at SS and
 -8.4 ps at FF in func; boundary paths +32.0 ps (SS) and +6.4 ps (FF) of hold,
 and setup -86.4 ps at SS. In shift, setup passes (+117.3 ps at SS), and hold
 misses by 72.7 ps (SS) and 106.8 ps (FF), as in the top's own run.
+
+Top run 3
+~~~~~~~~~
+
+``signoff run signoff/vwc.toml -j 8 --record --out build/signoff/vwc``, the
+whole run in one, on top run 12's layout (the first ECO round on top run 11,
+Top clock tree and routing) with slice run 5's GDS and views and slice run
+6's recorded run, on commit ``2976b78``, from 18:58 to 21:20 on 2026-12-26 (8,398 s), beside CI, a
+slice run and two clock-tree trials. It wrote the top's figures to
+``runs/signoff.csv``. The verdict was::
+
+   SIGNOFF FAIL vwc (not signed off): 24 passed; failed: rtl, electrical;
+   open: slack, clocks, levels; not applicable: frozen, antenna, rebuilt,
+   faults, record
+
+electrical failed only on its pending row: no pin is over a limit any more,
+and the row is removed. The rtl check failed in this run and passed alone on
+the same files (below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - top run 2 (layout of top run 11)
+     - top run 3 (layout of top run 12)
+   * - setup, func, SS
+     - -89.7 ps, 1,753 endpoints (36.56 ns in all)
+     - -88.6 ps, 844 endpoints (25.21 ns in all)
+   * - setup, func, TT and FF; shift
+     - pass; pass
+     - pass; pass
+   * - hold, func
+     - -3.1 ps at TT (1 endpoint), -8.4 ps at FF (11)
+     - passes at TT; -6.9 ps at FF (87)
+   * - hold, shift
+     - -72.7 / -94.5 / -106.8 ps at SS / TT / FF (82 to 99 endpoints), ``pclk`` to ``clk`` into the configuration copies
+     - -61.3 / -73.4 / -80.2 ps (1, 1 and 89 endpoints): ``presetn`` into ``u_apb_reset_clk.stage1``, and at FF the 87 shift links of func
+   * - port skew, SS
+     - 101.9 ps, 13 of 1,662 registers
+     - 101.0 ps, the same 13
+   * - clock-pin slew, TT
+     - 57.1 ps
+     - 76.96 ps at ``scan_lockup_5_1/CLK``, 1 pin over 60
+   * - slew over 0.32 ns, SS
+     - 85 pins, worst 0.3925 ns
+     - none
+   * - rtl
+     - pass (partial run)
+     - fail in the full run; pass alone
+   * - DRC, routing, LVS
+     - 0 judged markers (312 of 1,560 windows), pass, pass
+     - 0 judged markers (312 of 1,560 windows), pass, pass
+   * - static drop, worst rail
+     - 1.95%, 13.67 mV
+     - 1.95%, 13.67 mV (limit 2.0%)
+   * - power at virus activity
+     - 274.83 mW
+     - 274.97 mW
+   * - wire length
+     - 785,050 um
+     - 786,194 um
+
+Passed: lock, size, design, structure, equivalence (final against
+synthesis), bench (15 of 15), coverage, gate-level simulation, LVS,
+placement, grid, mutants, crossings, power, macros, DRC, parasitics,
+corners, IR, exceptions, constrained, sdc, routing and goals.
+
+The ECO's shift pass closed the configuration copies: no path from ``pclk``
+into ``clk`` registers misses hold any more. What misses in shift is the
+path from ``presetn`` into the first stage of its synchronizer on ``clk``,
+whose hold the functional constraints cut, so the ECO's pass, which lifts
+only the cuts between the two clocks, left it. The 87 hold misses at FF are
+shift links into ``u_ingress.skid_beat``, which the ECO had repaired to +10
+ps on its own extraction. The remaining setup misses sit in the egress output
+stage, where the output gate is clocked ahead of the registers that feed it,
+and in the input path from ``exp_valid`` into the ingress skid gate, which
+carries hold buffers for the late ingress registers. The ECO upsized the
+driver of ``scan_lockup_5_1``'s clock and routed that net again, and its slew
+rose from 57.1 to 76.96 ps; the cause was not looked into.
+
+The rtl check failed with 97 registers, 25 outputs and 16 slice inputs read
+as different, 68 RTL registers and 5 netlist registers without a partner.
+Its work folder holds a second, optimised reading of the RTL, and its
+result has no random-cycle item. ``signoff run signoff/vwc.toml --only rtl
+-j 2 --out build/signoff/vwc.rtlonly``, started at 20:12 while this run went
+on, passed 7 of 7 in 242 s on the same files, with 8 of 35,365 compare points
+on 20,000 random cycles. Equivalence of the final netlist with synthesis
+passed in this run. Slice runs 5 and 6 failed the same way; the cause has
+not been found.
+
+levels is open on slice run 6, whose rtl check failed (Slice run 6).
+
+``make -k flat-timing`` on this run and slice run 6 (both netlists, the runs'
+own parasitics): setup -88.6 ps at SS in func (867 endpoints at the top, 6
+inside the slices), +66.1 ps at FF; hold +10.4 ps at SS and -6.9 ps at FF in
+func; in shift, setup +92.0 ps at SS, hold -61.3 ps at SS and -80.2 ps at
+FF; boundary paths meet hold by 32.2 ps (SS) and 6.1 ps (FF) and miss setup
+by 86.5 ps at SS in func. ``make flat-ir``: the worst slice is ``u_slice1``,
+13.666 mV at its pins plus 2.181 mV inside, 2.264% against 2.4% (2.830% at
+1.25 times, against 3%). The top's maps at 1.25 times (``make flat-ir-maps``)
+are ``runs/vwc_ir_vdd.png`` and ``runs/vwc_ir_vss.png``, 17.08 and 17.04 mV
+at their worst bins. ``make scan-sim-top`` on this layout's netlist: 8 of 8
+chains of 4,937 to 4,938 shift cycles (688 s of simulation). ``make
+xsim-top``: 4 of 4. ``make check-slvt``: 7.09% at the top, 2.76% for the
+block. ``make check-floorplan``: clean, 72.25% utilization, channels 11.772
+um. The top's hand-off views (LEF and Liberty at SS, TT and FF, one session
+a corner) were written from this layout by the commands of
+``mk/pnr_handoff.mk``.

@@ -414,3 +414,166 @@ slices), channels 11.772 um, clean. ``make check-slvt``: 6.60% SLVT at the
 top, 2.59% for the block, against 35%. The picture in the README
 (``runs/vwc_final.png``) and ``runs/vwc_placed.png`` are drawn from this run's
 final and placed databases. Its sign-off is top run 2 in Sign-off runs.
+
+Top ECO (top run 12)
+--------------------
+
+Top run 12 is the first ECO round at the top (``flow/eco_clock.tcl`` and
+``flow/eco.tcl`` as committed in ``d491735`` after the run began) on top run 11's routed database, run by
+the commands of ``mk/pnr.mk`` (``/var/cache`` scratch script, not make) with
+ten threads from 17:06 on 2026-12-26, beside slice sign-off run 6 on four.
+The round added a hold pass under the shift-mode relation of ``pclk`` and
+``clk`` (the functional hold cuts between them lifted), since sign-off's shift
+mode had found hold misses there that the functional constraints do not time.
+
+The first session extracted the routed layout in a minute and listed 5 clock
+pins over the flow's 50 ps at TT (worst 68.6 ps) behind 4 drivers, which the
+second session upsized: ``delaybuf_6_clk`` and ``delaybuf_14_clk`` (BUFx12 to
+BUFx24, in front of the egress output gate and the ingress skid gate),
+``clkbuf_leaf_8_clk`` and ``clkbuf_leaf_7_u_egress.pair_clk`` (BUFx8 to
+BUFx16f). The second session, on that extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup WNS (ps)
+     - setup TNS (ns)
+     - hold WNS (ps)
+   * - before the ECO
+     - -89.65
+     - -38.04
+     - -8.36
+   * - slew repair: 75 violations, 28 cells resized, 14 buffers in 47 nets
+     - -91.97
+     - -37.33
+     - not read
+   * - setup repair, 2,361 endpoints: 421 Vt swaps, 119 upsized, 195 pin swaps
+     - -82.41
+     - -16.91
+     - not read
+   * - hold, functional: 121 endpoints, 136 buffers
+     - not read
+     - not read
+     - +10.02
+   * - hold, shift relation of ``pclk`` and ``clk``: 90 endpoints from -106.77 ps, 761 buffers
+     - not read
+     - not read
+     - +10.02
+   * - slew mend, three passes at 288 ps: 139, 46 and 29 pins, 126 drivers upsized
+     - not read
+     - not read
+     - not read
+   * - end of the session, new wires estimated
+     - -82.41
+     - -16.98
+     - +10.02
+
+Setup repair left 414 endpoints, led by ``fab_data[32]_reg`` in the egress
+output stage: the setup repair swaps Vt, sizes and swaps pins, and the misses
+that are left come from the clock skew between the register tree and the
+egress output gate (Top clock tree and routing, run 11), which sizing cannot
+mend. The slew mend found no larger size for ``wire33732`` (BUFx16f) and for
+the tie cell ``_92071_``. Its last report, with the new wires estimated, gave
+one pin over its 288 ps target, ``u_slice3/rec_addr[1]`` at 375 ps.
+
+1,494 new or resized cells were legalized among the locked rest and 2,996
+nets routed again. The detailed route passed over the whole die in 43
+minutes (10 threads, peak 23.5 GB): 6,482, 551, 367, 4, 1, 1 and 0
+violations in seven iterations, 786,194 um of wire, no antenna violation.
+``flow/finish.tcl`` and the GDS merge with slice run 5's GDS followed (two
+minutes). The picture in the README (``runs/vwc_final.png``) is drawn from
+this run's final database.
+
+Top run 13 trial: west and east register trees
+----------------------------------------------
+
+Top run 11's register tree (Top clock tree and routing) had its upper levels
+in the egress, between x = 278 and 415 um, where most of the free-running
+registers lie. The registers west of the spine (ingress, steer queue 0, the
+configuration copies) hung on long branches behind long-wire buffers and
+were clocked up to 144 ps after the median of all ``clk`` registers, on
+the placement estimate of the legalized tree (``4_cts_tree.odb``:
+550 to 723 ps, median 579). The 13 port registers over the skew limit in top
+sign-off runs 2 and 3 are among them. Paths from the ``exp_*`` inputs into
+these late registers need hold buffers, which lengthen the input path into
+the ingress skid gate (top sign-off run 3). This reading of the cause comes
+from the trial below and from probes of run 11's layout, not from a routed
+run with the change.
+
+Scratch trials on run 11's chained placement (``/var/cache`` copies of
+``flow/cts.tcl``, three threads, stopped after the legalized tree), with the
+latency of every ``clk`` register on the placement estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - min (ps)
+     - median (ps)
+     - p95 (ps)
+     - max (ps)
+     - ``epoch_err`` (ps)
+   * - run 11's tree
+     - 549.9
+     - 578.9
+     - 614.4
+     - 722.6
+     - 723
+   * - long wires buffered by the tree builder every 60 um
+     - 550.9
+     - 594.8
+     - 619.4
+     - 726.7
+     - 727
+   * - the same, every 120 um
+     - 580.3
+     - 623.8
+     - 659.2
+     - 769.9
+     - 770
+   * - register leaves fed again from the tree net of the best arrival, three passes
+     - 517.3
+     - 575.1
+     - 608.5
+     - 717.5
+     - not read
+   * - west and east groups at x = 230 um, each with a root buffer at its centroid
+     - 547.2
+     - 580.1
+     - 600.7
+     - 614.6
+     - 614
+
+The leaf passes moved 63, 61 and 77 leaves and the late tail came back after
+each repair of the new long wires. The split gives the tree builder one tree
+for the 335 registers in the west and one for the 1,422 in the east, and is
+now an option of ``flow/cts.tcl`` (``CLOCK_SPLIT_X_UM``, commit ``0cefbe6``),
+which no level sets yet.
+
+Top run 13 runs the committed stage with ``CLOCK_SPLIT_X_UM=230`` on run
+11's chained placement in ``build/vwc_t13`` (``/var/cache`` scratch script,
+four threads, beside the sign-off runs). Its clock tree stage took 14
+minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - at the end of the clock tree stage
+     - top run 11
+     - top run 13
+   * - setup WNS, TNS
+     - -163.5 ps, -18.3 ns
+     - -79.3 ps, -27.3 ns
+   * - hold WNS after repair
+     - -91.8 ps
+     - -9.3 ps
+   * - hold buffers
+     - 13,546 (8,443 endpoints)
+     - 15,157 (8,671 endpoints)
+   * - ``clk`` register latency, min / median / p95 / max
+     - 547.9 / 576.0 / 614.2 / 719.7 ps
+     - 549.6 / 582.7 / 604.1 / 617.0 ps
+   * - design area
+     - 108,908 um2, 72%
+     - 108,992 um2, 72%
