@@ -88,8 +88,12 @@ repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -max_utilization 80
 # cross between them have a hold check in shift mode, which the functional constraints cut
 # (top sign-off run 2: -106.8 ps at FF into the configuration copies). The cuts are lifted
 # for one more hold pass. Both clocks rise at time zero, the edge pair that shift mode
-# checks: on top run 11 this session's setting reported the worst of these paths at
-# -106.77 ps at FF. A level with one clock has nothing to lift.
+# checks: on top run 11's layout, a session with the cuts lifted read the worst of these
+# paths at -106.77 ps at FF. In top run 12 this pass placed 761 buffers, and top sign-off
+# run 3 found no such path under hold. It left presetn into its synchronizer on clk
+# (-80.2 ps at FF): the functional constraints give presetn no input delay, so this
+# session does not time it, and lifting its hold cut here changed nothing on top run 12's
+# layout. A level with one clock has nothing to lift.
 if {[llength [get_clocks -quiet pclk]] == 1} {
   unset_path_exceptions -hold -from [get_clocks pclk] -to [get_clocks clk]
   unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks pclk]
