@@ -531,8 +531,9 @@ Top run 3
 ``signoff run signoff/vwc.toml -j 8 --record --out build/signoff/vwc``, the
 whole run in one, on top run 12's layout (the first ECO round on top run 11,
 Top clock tree and routing) with slice run 5's GDS and views and slice run
-6's recorded run, on commit ``2976b78``, from 18:58 to 21:20 on 2026-12-26 (8,398 s), beside CI, a
-slice run and two clock-tree trials. It wrote the top's figures to
+6's recorded run, on commit ``2976b78``, from 18:58 to 21:20 on 2026-12-26
+(8,398 s), beside CI, a slice run, clock-tree trials and checks of its own
+(the load reached about 15 on 15 cores). It wrote the top's figures to
 ``runs/signoff.csv``. The verdict was::
 
    SIGNOFF FAIL vwc (not signed off): 24 passed; failed: rtl, electrical;
