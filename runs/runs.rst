@@ -379,7 +379,7 @@ it, and the DRC count is the detailed router's. Area is the design area that
      - 72.42% utilization
    * - top run 13 trial, clock tree with west and east register trees on run 11's placement (:doc:`top_route`)
      - ``vwc``
-     - clock tree with repairs; global route still running when this record was written
+     - clock tree with repairs; global route stopped in its setup repair after two hours on one thread, not judged
      - -79.3 ps after the tree
      - -27.3 ns
      - -9.3 ps after the tree

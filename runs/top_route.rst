@@ -577,3 +577,7 @@ minutes:
    * - design area
      - 108,908 um2, 72%
      - 108,992 um2, 72%
+
+Its global route (``flow/route_global.tcl``, four threads, from 19:56) was
+stopped at 22:10, still in its setup repair on 3,207 endpoints, which ran on
+one thread for more than two hours. It was not judged.
