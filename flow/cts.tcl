@@ -32,18 +32,23 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 302 "[llength $macro_pins] macro clock pins taken off the tree"
 
+proc is_register {master_name} {
+  return [regexp {^SDF|^DFF} $master_name]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+
 # west and east register groups (CLOCK_SPLIT_X_UM, off unless the level sets it)
 # The tree builder centres the register tree on its sinks, which at the top lie mostly in
 # the egress (1,422 of 1,757 free-running registers). The 335 west of the spine then hung
 # on long branches, clocked up to 144 ps after the median at the tree (top run 11). With a
 # root buffer at the centroid of each side, the builder makes a tree for each (top run 13).
 if {[info exists ::env(CLOCK_SPLIT_X_UM)]} {
-  set dbu [$block getDbUnitsPerMicron]
   set split_x [expr {int($::env(CLOCK_SPLIT_X_UM) * $dbu)}]
   set sides {west {} east {}}
   foreach pin [$clock_net getITerms] {
     set inst [$pin getInst]
-    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    if {![is_register [[$inst getMaster] getName]]} {
       continue
     }
     lassign [$inst getLocation] x y
@@ -96,10 +101,6 @@ estimate_parasitics -placement
 
 proc pin_arrival {inst pin} {
   return [get_property [get_pins "[$inst getName]/$pin"] arrival_max_rise]
-}
-
-proc is_register {master_name} {
-  return [regexp {^SDF|^DFF} $master_name]
 }
 
 # nets reached from a clock net through buffers, with their registers and clock gates
@@ -219,7 +220,6 @@ puts $latency_file [format "%.1f" $target]
 close $latency_file
 
 # candidate feeds: nets of the register tree, driven by a buffer
-set dbu [$block getDbUnitsPerMicron]
 set feeds {}
 foreach net $root_nets {
   set driver [$net getFirstOutput]
