@@ -595,8 +595,10 @@ corners, IR, exceptions, constrained, sdc, routing and goals.
 The ECO's shift pass closed the configuration copies: no path from ``pclk``
 into ``clk`` registers misses hold any more. What misses in shift is the
 path from ``presetn`` into the first stage of its synchronizer on ``clk``,
-whose hold the functional constraints cut, so the ECO's pass, which lifts
-only the cuts between the two clocks, left it. The 87 hold misses at FF are
+to which the functional constraints give no input delay, so the ECO's
+session, which reads them, does not time it; a probe of this layout with
+the hold cut from the reset ports lifted as well found no path from
+``presetn``. The 87 hold misses at FF are
 shift links into ``u_ingress.skid_beat``, which the ECO had repaired to +10
 ps on its own extraction. The remaining setup misses sit in the egress output
 stage, where the output gate is clocked ahead of the registers that feed it,
