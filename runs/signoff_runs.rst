@@ -634,4 +634,7 @@ xsim-top``: 4 of 4. ``make check-slvt``: 7.09% at the top, 2.76% for the
 block. ``make check-floorplan``: clean, 72.25% utilization, channels 11.772
 um. The top's hand-off views (LEF and Liberty at SS, TT and FF, one session
 a corner) were written from this layout by the commands of
-``mk/pnr_handoff.mk``.
+``mk/pnr_handoff.mk``. These checks ran on commit ``d491735`` (scan and
+four-state simulation), ``2976b78`` (check-slvt, check-floorplan) and
+``94e1fdb`` (flat-timing, flat-ir and the maps), whose check scripts are the
+same.
