@@ -81,7 +81,15 @@ utl::info FLW 712 "$upsized clock drivers upsized"
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 80 \
   -skip_buffering -skip_gate_cloning -skip_buffer_removal
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -max_utilization 80
+# Hold keeps a margin for the same difference. A level may set a wider one in
+# ECO_HOLD_MARGIN_PS: at the top, the first ECO round left the shift links into
+# u_ingress.skid_beat at +10 ps on its own extraction, and sign-off read -6.9 ps at FF on
+# the same paths (top run 12, top sign-off run 3).
+set hold_margin 10
+if {[info exists ::env(ECO_HOLD_MARGIN_PS)]} {
+  set hold_margin $::env(ECO_HOLD_MARGIN_PS)
+}
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -max_utilization 80
 
 # Hold between pclk and clk in scan shift
 # The shift constraints clock pclk and clk from the tester in phase, so the paths that
@@ -91,13 +99,20 @@ repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -max_utilization 80
 # checks: on top run 11's layout, a session with the cuts lifted read the worst of these
 # paths at -106.77 ps at FF. In top run 12 this pass placed 761 buffers, and top sign-off
 # run 3 found no such path under hold. It left presetn into its synchronizer on clk
-# (-80.2 ps at FF): the functional constraints give presetn no input delay, so this
-# session does not time it, and lifting its hold cut here changed nothing on top run 12's
-# layout. A level with one clock has nothing to lift.
+# (-80.2 ps at FF): the functional constraints give presetn no input delay, so that
+# session did not time it, and lifting its hold cut alone changed nothing on top run 12's
+# layout. The shift constraints time presetn from the mean pclk arrival with a minimum
+# input delay of 0, so this pass gives it the same, with its hold cut lifted. A level
+# with one clock has nothing to lift.
 if {[llength [get_clocks -quiet pclk]] == 1} {
   unset_path_exceptions -hold -from [get_clocks pclk] -to [get_clocks clk]
   unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks pclk]
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -max_utilization 80
+  set presetn [get_ports -quiet presetn]
+  if {[llength $presetn] == 1} {
+    unset_path_exceptions -hold -from $presetn
+    set_input_delay {*}[at_mean_arrival pclk] -min 0 $presetn
+  }
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -max_utilization 80
 }
 # The same incomplete trees can stop repair_design after the hold buffers (RSZ-0074 on
 # net2033 in the slice's second round). Its changes up to there stand, and the slew mend

@@ -35,7 +35,17 @@ global_route -start_incremental
 detailed_placement -max_displacement $legal_reach
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/5_1_congestion_repair.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -max_utilization 78
+# A level that sets GRT_SETUP_SIZING_ONLY repairs setup here by Vt swaps, sizing, pin swaps
+# and buffer removal only. On top run 13's clock tree (3,207 endpoints), the full move set
+# ran the legalizer inside the repair, was stopped after two hours (top run 13), and in a
+# verbose trial reached 100 iterations in about ten minutes, its worst slack moving between
+# -88 and -163 ps. Without buffering and cloning, the repair left -84.0 ps and 397
+# endpoints, and the stage took 29 minutes on four threads (top run 14).
+set setup_moves {}
+if {[info exists ::env(GRT_SETUP_SIZING_ONLY)] && $::env(GRT_SETUP_SIZING_ONLY)} {
+  set setup_moves {-skip_buffering -skip_gate_cloning}
+}
+repair_timing -setup -repair_tns 100 -max_utilization 78 {*}$setup_moves
 
 # hold on placement parasitics
 # On the global-route estimate the top's hold repair, 3,843 endpoints, legalized after every

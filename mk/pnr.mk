@@ -195,7 +195,12 @@ LEVEL_VIEWS_vwc := $(SLICE_LEF) $(PNR_SLICE)/vwc_slice_ss.lib $(PNR_SLICE)/vwc_s
   $(PNR_SLICE)/reports/chains.tsv $(PNR_SLICE)/reports/clock_latency.txt
 # The top's hold is repaired again on the routed estimate, ahead of its ECO, and its
 # memories are clocked a little ahead of the registers (flow/route_global.tcl, flow/cts.tcl).
-LEVEL_TUNING_vwc := HOLD_ROUTED_MARGIN_PS=8 MACRO_CLOCK_LEAD_PS=30
+# Its free-running registers west and east of x = 230 um get a register tree each, since
+# one tree reached the west from the egress, up to 144 ps after the median (flow/cts.tcl).
+# Global routing repairs its setup without buffering, and its ECO keeps a wider hold
+# margin (flow/route_global.tcl, flow/eco.tcl).
+LEVEL_TUNING_vwc := HOLD_ROUTED_MARGIN_PS=8 MACRO_CLOCK_LEAD_PS=30 CLOCK_SPLIT_X_UM=230 \
+  GRT_SETUP_SIZING_ONLY=1 ECO_HOLD_MARGIN_PS=20
 LEVEL_ENV_vwc = $(TOP_BLOCK) SLICE_CHAINS=$(PNR_SLICE)/reports/chains.tsv \
   BLOCK_LATENCY_PS=$$(cat $(PNR_SLICE)/reports/clock_latency.txt) $(LEVEL_TUNING_vwc)
 level_env = LEVEL=$(1) SDC=$(LEVEL_SDC_$(1)) TOP_LAYER=$(LEVEL_LAYER_$(1)) REPORTS=$(BUILD)/$(1)/reports $(LEVEL_ENV_$(1))
@@ -252,7 +257,7 @@ ECO_ROUNDS_vwc_slice := 2
 ECO_ROUNDS_vwc := 1
 
 $(BUILD)/%/5_3_eco.hash: $(BUILD)/%/5_2_route.odb pnr-inputs
-	$(call pnr_stamp,$< $(LEVEL_VIEWS_$*) $(LEVEL_SDC_$*) $(ECO_SCRIPTS) $(PNR_SETUP),$(PNR_VT) $(LEVEL_LAYER_$*) eco=$(ECO_$*) rounds=$(ECO_ROUNDS_$*))
+	$(call pnr_stamp,$< $(LEVEL_VIEWS_$*) $(LEVEL_SDC_$*) $(ECO_SCRIPTS) $(PNR_SETUP),$(PNR_VT) $(LEVEL_LAYER_$*) $(LEVEL_TUNING_$*) eco=$(ECO_$*) rounds=$(ECO_ROUNDS_$*))
 
 $(BUILD)/%/5_3_eco.odb: $(BUILD)/%/5_3_eco.hash
 	@mkdir -p $(@D)/logs $(@D)/reports
