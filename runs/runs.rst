@@ -377,6 +377,15 @@ it, and the DRC count is the detailed router's. Area is the design area that
      - 0
      - 0
      - 72.42% utilization
+   * - slice sign-off run 7, recorded, on run 5's layout (:doc:`signoff_runs`)
+     - ``vwc_slice``
+     - full sign-off run, recorded, SIGNOFF PASS
+     - +5.25 ps (func, SS, extracted)
+     - 0
+     - +9.7 ps (FF)
+     - 0
+     - 0
+     - 57.48% utilization
    * - top run 13 trial, clock tree with west and east register trees on run 11's placement (:doc:`top_route`)
      - ``vwc``
      - clock tree with repairs; global route stopped in its setup repair after two hours on one thread, not judged

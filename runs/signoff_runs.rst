@@ -305,6 +305,43 @@ the slice is tested, did. The cause has not been found.
 three times), as the top's configuration does, in case the full runs' rtl
 check runs out of time beside the other checks. A full run with it
 (``--out build/signoff/vwc_slice.p3``, not recorded) started at 19:05.
+That run was stopped at 20:30, before its rtl check ended, to free cores for
+the top.
+
+Slice run 7
+-----------
+
+``signoff run signoff/vwc_slice.toml -j 10 --record`` on main (commit
+``3b6d053`` with the ``vwc_slice:rtl`` row taken out of ``signoff/pending``),
+from 23:55 on 2026-12-26, on slice run 5's files again, beside top run 14's
+detailed route on eight threads. It took 2,760 s::
+
+   SIGNOFF PASS vwc_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Every figure that it wrote to ``runs/signoff.csv`` equals run 6's, so the
+file did not change. The rtl check passed its seven items in 2,413 s, with one
+of 22,556 compare points (``u_tag.t1_set_below[63]``) resting on random
+cycles. Mutants: two survivors in the tag unit, as in runs 4 to 6. DRC: 0
+judged markers on 52 of 260 windows.
+
+Two full runs came before it in this session, neither recorded:
+
+- ``-j 4``, from 22:55, beside two global-route trials on four threads each.
+  Thirteen minutes in, the rtl check's first reading of the RTL had not
+  started (its folder held the Yosys script and no log), while the process
+  list showed one compiler process of the run. It was stopped at 23:09.
+- ``-j 10``, from 23:09. The rtl check read the RTL within a minute and
+  passed its proof and random cycles in 2,562 s, and the item that failed
+  was the pending row, which lists a miss that no longer happened (``nothing
+  fails under the pending row vwc_slice:rtl: remove the row``). It was
+  stopped at 23:54, the row removed, and run 7 started.
+
+So the rtl check passed in both full runs at ``-j 10`` and failed or stalled
+in the three at ``-j 3`` and ``-j 4`` beside other work (slice runs 5 and 6,
+and the first run above); the full run of run 5's layout in a second checkout
+passed at ``-j 4``. How the check shares the run's cores was not read: the
+command is the project's sign-off and is not audited. ``make signoff`` runs it
+with ``SIGNOFF_THREADS``, which defaults to ``THREADS`` (8).
 
 Top
 ---
