@@ -38,17 +38,39 @@ proc is_register {master_name} {
 
 set dbu [$block getDbUnitsPerMicron]
 
+# a clock net, and a placed clock buffer from one clock net to another
+proc clock_net_create {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+proc clock_buffer_create {master name feed_net out_net x y} {
+  set buffer [odb::dbInst_create [ord::get_db_block] $master $name]
+  [$buffer findITerm A] connect $feed_net
+  [$buffer findITerm Y] connect $out_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 # west and east register groups (CLOCK_SPLIT_X_UM, off unless the level sets it)
 # The tree builder centres the register tree on its sinks, which at the top lie mostly in
 # the egress (1,422 of 1,757 free-running registers). The 335 west of the spine then hung
 # on long branches, clocked up to 144 ps after the median at the tree (top run 11). With a
 # root buffer at the centroid of each side, the builder makes a tree for each (top run 13).
+# Lockup latches stay on the clock net with the clock gates unless CLOCK_SPLIT_LATCHES is 1.
+# There the tree builder reached 25 of the top's 33 from its first-level nets, about 92 um
+# away, and after routing the worst read 185.1 ps of clock-pin slew at TT (top run 14).
+# With them in the groups, a trial clock tree put each of those 25 within 3 um of its leaf
+# buffer (top run 14, clock tree trials); it has not been routed.
 if {[info exists ::env(CLOCK_SPLIT_X_UM)]} {
   set split_x [expr {int($::env(CLOCK_SPLIT_X_UM) * $dbu)}]
+  set split_latches [expr {[info exists ::env(CLOCK_SPLIT_LATCHES)] && $::env(CLOCK_SPLIT_LATCHES)}]
   set sides {west {} east {}}
   foreach pin [$clock_net getITerms] {
     set inst [$pin getInst]
-    if {![is_register [[$inst getMaster] getName]]} {
+    set master_name [[$inst getMaster] getName]
+    if {![is_register $master_name] && !($split_latches && [string match DLL* $master_name])} {
       continue
     }
     lassign [$inst getLocation] x y
@@ -67,17 +89,13 @@ if {[info exists ::env(CLOCK_SPLIT_X_UM)]} {
       incr sum_y $y
     }
     set count [llength $pins]
-    set buffer [odb::dbInst_create $block $root_master clkroot_$side]
-    set net [odb::dbNet_create $block clknet_root_$side]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $clock_net
-    [$buffer findITerm Y] connect $net
+    set net [clock_net_create clknet_root_$side]
+    clock_buffer_create $root_master clkroot_$side $clock_net $net \
+      [expr {$sum_x / $count}] [expr {$sum_y / $count}]
     foreach pin $pins {
       $pin disconnect
       $pin connect $net
     }
-    $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-    $buffer setPlacementStatus PLACED
     utl::info FLW 313 [format "%s registers: %d, root buffer at (%.1f, %.1f) um" $side $count \
       [expr {double($sum_x) / $count / $dbu}] [expr {double($sum_y) / $count / $dbu}]]
   }
@@ -157,29 +175,22 @@ set deficit [expr {$port_feed + $block_latency - $target}]
 
 # every load of a clock net moved behind a chain of buffers at its first load
 proc delay_chain {clock_net stages prefix} {
-  set block [ord::get_db_block]
   set delay_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
   set loads [$clock_net getITerms]
   lassign [[[lindex $loads 0] getInst] getLocation] x y
-  set tree_net [odb::dbNet_create $block clknet_${prefix}_tree]
-  $tree_net setSigType CLOCK
+  set tree_net [clock_net_create clknet_${prefix}_tree]
   foreach load $loads {
     $load disconnect
     $load connect $tree_net
   }
   set feed_net $clock_net
   for {set stage 0} {$stage < $stages} {incr stage} {
-    set buffer [odb::dbInst_create $block $delay_master clkbuf_${prefix}_delay_$stage]
     if {$stage == $stages - 1} {
       set next $tree_net
     } else {
-      set next [odb::dbNet_create $block clknet_${prefix}_delay_$stage]
-      $next setSigType CLOCK
+      set next [clock_net_create clknet_${prefix}_delay_$stage]
     }
-    [$buffer findITerm A] connect $feed_net
-    [$buffer findITerm Y] connect $next
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    clock_buffer_create $delay_master clkbuf_${prefix}_delay_$stage $feed_net $next $x $y
     set feed_net $next
   }
 }
@@ -319,14 +330,10 @@ foreach pin $macro_pins {
   if {$feed eq ""} {
     utl::error FLW 303 "[[$pin getInst] getName] has no register tree net within reach"
   }
-  set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
-  set net [odb::dbNet_create $block clknet_macro_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [lindex $feed 0]
-  [$buffer findITerm Y] connect $net
+  set net [clock_net_create clknet_macro_$index]
+  set buffer [clock_buffer_create $macro_buffer clkbuf_macro_$index [lindex $feed 0] $net \
+    $pin_x $pin_y]
   $pin connect $net
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
   utl::info FLW 304 [format "%s clk on %s from %s, arrival there %.1f ps" \
     [[$pin getInst] getName] [$buffer getName] [[lindex $feed 0] getName] [lindex $feed 1]]
   incr index
