@@ -81,10 +81,12 @@ utl::info FLW 712 "$upsized clock drivers upsized"
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 80 \
   -skip_buffering -skip_gate_cloning -skip_buffer_removal
-# Hold keeps a margin for the same difference. A level may set a wider one in
-# ECO_HOLD_MARGIN_PS: at the top, the first ECO round left the shift links into
+# Hold keeps a margin for the same difference, 10 ps unless the level sets
+# ECO_HOLD_MARGIN_PS. At the top, the first ECO round left the shift links into
 # u_ingress.skid_beat at +10 ps on its own extraction, and sign-off read -6.9 ps at FF on
-# the same paths (top run 12, top sign-off run 3).
+# the same paths (top run 12, top sign-off run 3). A margin of 20 ps there found 6,578
+# endpoints under it, placed 6,847 buffers, and the detailed route stopped twice on pins
+# without access points among them (top run 14's ECO, stopped).
 set hold_margin 10
 if {[info exists ::env(ECO_HOLD_MARGIN_PS)]} {
   set hold_margin $::env(ECO_HOLD_MARGIN_PS)

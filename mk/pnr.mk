@@ -197,10 +197,11 @@ LEVEL_VIEWS_vwc := $(SLICE_LEF) $(PNR_SLICE)/vwc_slice_ss.lib $(PNR_SLICE)/vwc_s
 # memories are clocked a little ahead of the registers (flow/route_global.tcl, flow/cts.tcl).
 # Its free-running registers west and east of x = 230 um get a register tree each, since
 # one tree reached the west from the egress, up to 144 ps after the median (flow/cts.tcl).
-# Global routing repairs its setup without buffering, and its ECO keeps a wider hold
-# margin (flow/route_global.tcl, flow/eco.tcl).
+# Global routing repairs its setup without buffering (flow/route_global.tcl). Its ECO keeps
+# the default hold margin: with ECO_HOLD_MARGIN_PS=20, top run 14's ECO placed 6,847 hold
+# buffers and its detailed route lost pin access among them (flow/eco.tcl).
 LEVEL_TUNING_vwc := HOLD_ROUTED_MARGIN_PS=8 MACRO_CLOCK_LEAD_PS=30 CLOCK_SPLIT_X_UM=230 \
-  GRT_SETUP_SIZING_ONLY=1 ECO_HOLD_MARGIN_PS=20
+  GRT_SETUP_SIZING_ONLY=1
 LEVEL_ENV_vwc = $(TOP_BLOCK) SLICE_CHAINS=$(PNR_SLICE)/reports/chains.tsv \
   BLOCK_LATENCY_PS=$$(cat $(PNR_SLICE)/reports/clock_latency.txt) $(LEVEL_TUNING_vwc)
 level_env = LEVEL=$(1) SDC=$(LEVEL_SDC_$(1)) TOP_LAYER=$(LEVEL_LAYER_$(1)) REPORTS=$(BUILD)/$(1)/reports $(LEVEL_ENV_$(1))
