@@ -62,7 +62,9 @@ proc clock_buffer_create {master name feed_net out_net x y} {
 # There the tree builder reached 25 of the top's 33 from its first-level nets, about 92 um
 # away, and after routing the worst read 185.1 ps of clock-pin slew at TT (top run 14).
 # With them in the groups, a trial clock tree put each of those 25 within 3 um of its leaf
-# buffer (top run 14, clock tree trials); it has not been routed.
+# buffer, but the level's delay chain was no longer placed, and at global route the trial
+# read -102.6 ps and -33.1 ns of setup against run 14's -84.1 ps and -14.1 ns on its
+# functional paths (top run 14, clock tree trials). No level sets it.
 if {[info exists ::env(CLOCK_SPLIT_X_UM)]} {
   set split_x [expr {int($::env(CLOCK_SPLIT_X_UM) * $dbu)}]
   set split_latches [expr {[info exists ::env(CLOCK_SPLIT_LATCHES)] && $::env(CLOCK_SPLIT_LATCHES)}]
