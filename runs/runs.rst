@@ -395,3 +395,39 @@ it, and the DRC count is the detailed router's. Area is the design area that
      - 0
      - not run
      - 108,992 um2, 72%
+   * - top run 14, global route without setup buffering on run 13's tree, detailed route (:doc:`top_route`)
+     - ``vwc``
+     - detailed route, then finished without an ECO round
+     - -84.1 ps at global route (worst ``func`` path; -142.0 ps on a scan input)
+     - -14.1 ns
+     - +8.0 ps at global route
+     - 0
+     - 0 after 19 iterations
+     - 109,023 um2, 72%
+   * - top run 14, ECO round with a 20 ps hold margin (:doc:`top_route`)
+     - ``vwc``
+     - stopped in the detailed route (DRT-1231 twice)
+     - -63.7 ps (own extraction, before routing)
+     - -7.2 ns
+     - 6,847 + 356 buffers placed
+     - not read
+     - 13,645 after a restart's first iteration
+     - not read
+   * - top run 14 trials, lockup latches in the split groups (:doc:`top_route`)
+     - ``vwc``
+     - clock tree, then global route
+     - -102.6 ps at global route
+     - -33.1 ns
+     - +6.6 ps
+     - 0
+     - not run
+     - 109,067 um2, 72%
+   * - top sign-off run 4, timing and layout groups on run 14's routed layout (:doc:`signoff_runs`)
+     - ``vwc``
+     - partial sign-off run, 15 checks
+     - -53.8 ps (func, SS, extracted)
+     - -8.3 ns
+     - -11.1 ps (func, FF); -40.3 ps (shift, FF)
+     - 0
+     - not run
+     - 72.18% utilization

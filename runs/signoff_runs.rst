@@ -675,3 +675,94 @@ a corner) were written from this layout by the commands of
 four-state simulation), ``2976b78`` (check-slvt, check-floorplan) and
 ``94e1fdb`` (flat-timing, flat-ir and the maps), whose check scripts are the
 same.
+
+Top run 4
+---------
+
+Top run 4 judges top run 14's layout (Top clock tree and routing): the
+register tree split west and east, setup repaired without buffering at
+global route, detailed route clean, and no ECO round, since the round with a
+20 ps hold margin was stopped. Its routed database was finished as it stands
+(fill, DEF, netlist, SPEF, GDS) and took the place of top run 12's in
+``build/vwc`` (run 12's files in ``build/vwc/run12``). It is not a whole
+run: ``signoff run signoff/vwc.toml -j 13 --only
+slack,clocks,electrical,corners,parasitics,sdc,constrained,exceptions,levels,equiv,rtl,power,ir,placement,grid
+--out build/signoff/vwc.t14``, on main (commit ``84f6a14``, with the
+``vwc:levels`` and ``vwc:rtl`` rows taken out of ``signoff/pending``), from
+02:43 on 2026-12-27, with nothing else heavy on the machine. Routing, DRC,
+LVS, antenna, crossings, the bench, coverage, mutants, gate-level
+simulation, size, structure and macros were left out to finish within the
+session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top run 3 (run 12's layout, whole run)
+     - top run 4 (run 14's layout, no ECO)
+   * - setup, func at SS
+     - -88.6 ps, 844 endpoints, -25.21 ns
+     - -53.8 ps, 481 endpoints, -8.31 ns
+   * - hold, func at FF
+     - -6.9 ps, 87 endpoints
+     - -11.1 ps, 16 endpoints (TT: -2.6 ps, 9)
+   * - hold, shift at SS, TT, FF
+     - -61.3, -73.4, -80.2 ps
+     - -25.1, -33.0, -40.3 ps (103 endpoints at FF)
+   * - port skew (limit 47.15 ps)
+     - 101.0 ps at SS, 13 registers over
+     - 45.3 ps at SS (``beat_addr[56]``), 0 of 1,662 over
+   * - clock-pin slew at TT
+     - 76.96 ps, 1 pin over
+     - 185.06 ps at ``scan_lockup_4_3/CLK``, 28 pins over
+   * - slew (limit 0.32 ns)
+     - 0 pins over
+     - 36 pins over at SS (worst ``_69623_/Y``, 0.4001 ns), 1 at TT and FF
+   * - static drop, worst rail
+     - 1.95%, 13.67 mV
+     - 1.951%, 13.7 mV at ``u_slice1`` (VDD; VSS 1.947%)
+   * - power at virus activity
+     - 274.97 mW
+     - 274.57 mW
+
+Equivalence, rtl (7 of 7 in 252 s), placement, grid, parasitics, corners,
+power, sdc, constrained and exceptions passed, and levels passed on slice
+run 7's report. The verdict line::
+
+   SIGNOFF FAIL vwc (not signed off): 12 passed; failed: electrical; open: slack, clocks; not run: lock, design, bench, coverage, mutants, gatesim, size, structure, crossings, frozen, macros, routing, antenna, drc, lvs, rebuilt, goals, faults, record
+
+electrical failed because its row had left the pending list after top run
+3; it is listed again (``vwc:electrical``).
+
+The setup misses start at ``fab_ready`` and end in the fabric output
+registers (``fab_addr[29]_reg``, ``fab_be[16]_reg``, ``fab_data[255]_reg``),
+which the egress output clock gate clocks 86 ps ahead of the mean register
+latency that the input delay counts from. The ``oldest_epoch[0]`` paths of
+run 3 and the ingress skid gate paths are no longer among the worst. The
+hold misses are the ones that the ECO round repairs on the extracted
+layout: scan links into SI pins in func, and in shift the links between
+``pclk`` and ``clk`` (``u_cfg_sync.status_acknowledge`` into its synchronizer
+on ``clk``, the configuration copies) and ``presetn`` into
+``u_apb_reset_clk.stage1`` (-34.3 ps at FF). The slew misses are the ones
+that the ECO's repair and driver mend cleared on run 12. The clock-pin slew
+misses are the lockup latches that the split left on the clock net (Top
+clock tree and routing, top run 14); the ECO's driver upsizing does not
+reach them.
+
+Own checks on this layout: ``make -k flat-timing FLAT_TOP_OUT=build/signoff/vwc.t14
+FLAT_RUN=build/flat_t14`` (commit ``e5c027e``), with slice run 5's layout:
+setup -61.5 ps at SS in func (541 endpoints at the top, 7 inside the
+slices), +76.5 ps at FF; hold +2.2 ps at SS and -11.1 ps at FF in func; in
+shift, setup +110.5 ps at SS, hold -25.1 ps at SS and -40.3 ps at FF;
+boundary paths meet hold by 12.8 ps (SS) and 5.4 ps (FF) and miss setup by
+59.6 ps at SS in func. ``make scan-sim-top``: 8 of 8 chains (639 s of
+simulation); ``make xsim-top``: 4 of 4; ``make check-slvt``: 5.99% at the
+top, 2.40% for the block; ``make check-floorplan``: clean, 72.18%
+utilization (commit ``84f6a14``). The top's LEF and Liberty views were
+written again from this layout by the commands of ``mk/pnr_handoff.mk``,
+one session a corner. ``make flat-ir flat-ir-maps
+FLAT_TOP_OUT=build/signoff/vwc.t14 FLAT_RUN=build/flat_t14``: the worst slice is
+``u_slice1``, 13.658 mV at its pins plus 2.181 mV inside, 2.263% against 2.4%
+(2.828% at 1.25 times, against 3%); the top's maps at 1.25 times, now
+``runs/vwc_ir_vdd.png`` and ``runs/vwc_ir_vss.png``, read 17.07 and 17.04 mV at
+their worst bins (commit ``e5c027e``).

@@ -581,3 +581,140 @@ minutes:
 Its global route (``flow/route_global.tcl``, four threads, from 19:56) was
 stopped at 22:10, still in its setup repair on 3,207 endpoints, which ran on
 one thread for more than two hours. It was not judged.
+
+Top run 14: global route without setup buffering, detailed route
+-----------------------------------------------------------------
+
+Top run 14 continues from top run 13's clock tree (``build/vwc_t13/4_cts.odb``,
+copied to ``build/vwc_t14``). Two global-route trials ran on it side by side
+(``/var/cache`` copies of ``flow/route_global.tcl`` with ``-verbose`` on the
+setup repair, four threads each, from 22:55 on 2026-12-26):
+
+- the stage as committed: the repair ran the legalizer inside its iterations
+  and, after about ten minutes, had passed 100 iterations of 3,207 endpoints,
+  its worst slack moving between -88 and -163 ps. It was stopped;
+- setup repair with ``-skip_buffering -skip_gate_cloning``: the stage ended
+  at 23:24 (29 minutes). This is now the level option
+  ``GRT_SETUP_SIZING_ONLY`` (commit ``e402c89``), set for the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route, global-route parasitics
+     - top run 11
+     - top run 14
+   * - setup after the setup repair (WNS, endpoints left)
+     - -106.7 ps, 2,665
+     - -84.0 ps, 397
+   * - setup at the end of the stage (WNS, TNS)
+     - -113.9 ps, -86.4 ns
+     - -142.0 ps, -14.1 ns
+   * - worst ``func`` path at the end of the stage
+     - -113.9 ps, ``oldest_epoch[0]`` to ``fab_addr[24]``
+     - -84.1 ps, ``fab_ready`` to ``fab_addr[24]``
+   * - hold at the end of the stage
+     - -4.35 ps
+     - +8.00 ps
+   * - pins over the slew limit
+     - not read
+     - 4, worst 496.7 ps at ``wire33265/A``
+   * - design area
+     - 109,039 um2, 72%
+     - 109,023 um2, 72%
+
+The stage's worst path, -142.0 ps, runs from ``scan_in[7]`` into the SI pin of
+``fab_be[8]``. The flow's functional constraints time scan inputs as data
+(``scan_en`` left free); sign-off's ``func`` mode holds ``scan_en`` at 0, which
+drops that path, and its ``shift`` mode times it on a 10 ns clock. It crosses
+the long wire whose buffer input is the worst slew pin above. The ``rst_n``
+paths at -59.2 ps go through the reset bypass, which the stage times after it
+lifts the case analysis on ``test_mode`` for slew repair; sign-off's ``func``
+mode holds ``test_mode`` at 0.
+
+Detailed route (``flow/route_detail.tcl``, eight threads, from 23:31, beside
+slice sign-off run 7) ended at 00:54 with 0 violations after 19 iterations
+(79.7 minutes; top run 11: 65.6), 778,475 um of wire and 731,386 vias (run
+11: 785,049 um and 733,798).
+
+The ECO stage's first session read, on its own extraction at TT, 32 clock
+pins over its 50 ps target, the worst 185.1 ps at ``scan_lockup_4_3``. 25 of
+the top's 33 lockup latches hang on the register tree's first-level nets
+(``clknet_1_0_0_clk_regs`` and ``clknet_1_1_0_clk_regs``), about 92 um from
+their drivers, one on a long-wire buffer 136 um away. The split moved the
+free-running flip-flops behind the two root buffers, and left the lockup
+latches, which ``is_register`` does not match, on the clock net with the
+clock gates, where the tree builder reached them from its top levels. In top
+run 11 the worst lockup pin read 57.1 ps before its ECO.
+
+Clock tree trials for the lockup latches, on run 11's chained placement with
+``CLOCK_SPLIT_X_UM=230`` (``/var/cache`` copies of ``flow/cts.tcl``, from
+01:26 on 2026-12-27, beside top run 14's ECO):
+
+- the refactored stage of commit ``9552d99`` without the new option, four
+  threads: the same FLW lines, slack, hold buffers and area as top run 13,
+  and a DEF equal to top run 13's but for the flip of two cells;
+- the lockup latches in the west and east groups (``CLOCK_SPLIT_LATCHES=1``
+  in commit ``9552d99``), four threads, and the same with every latch counted
+  as a register, two threads: both gave the figures below. The 25 latches
+  that hung on first-level nets, and the one on the long-wire buffer, then
+  lay within 3 um of their leaf buffers (on the tree's nets after
+  legalization). The groups held 345 and 1,438 cells. The register median
+  rose so that the level's delay chain for the slices (two buffers in run
+  13) was no longer placed, and the slices were fed at 99.4 ps instead of
+  78.9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - end of the clock tree stage
+     - top run 13
+     - lockup latches in the groups
+   * - setup WNS, TNS
+     - -79.3 ps, -27.3 ns
+     - -75.4 ps, -38.0 ns
+   * - hold WNS after repair
+     - -9.3 ps
+     - -14.2 ps
+   * - hold buffers
+     - 15,157
+     - 14,685
+   * - design area
+     - 108,992 um2
+     - 108,956 um2
+
+The trial with the option went on through the committed global-route stage
+(``GRT_SETUP_SIZING_ONLY=1``, four threads, 02:13 to 02:45): its setup repair
+left -89.85 ps and 1,366 endpoints (run 14: -84.0 ps and 397), and the stage
+ended at -102.6 ps on ``oldest_epoch[0]`` to ``fab_addr[25]``, TNS -33.1 ns
+and hold +6.6 ps (run 14: -84.1 ps on its worst functional path, -14.1 ns,
++8.0 ps), with 109,067 um2. The option is set for no level; the next try
+for the lockup latches is to move each one onto the nearest leaf net after
+the tree is built, which leaves the tree itself as it is.
+
+Top run 14's ECO round (``flow/eco_clock.tcl`` and ``flow/eco.tcl`` of commit
+``e402c89`` with ``ECO_HOLD_MARGIN_PS=20``, ten threads, from 00:54) was
+stopped at 02:41, in its detailed route:
+
+- on its own extraction before the edits: setup -64.78 ps (TNS -11.49 ns),
+  hold -11.08 ps (TNS -47.7 ps), one pin over the slew limit (400.1 ps);
+- six clock drivers upsized; setup repair by Vt swaps, sizing and pin swaps
+  left -63.70 ps and 301 endpoints;
+- hold with the 20 ps margin: 6,578 endpoints under it, nearly all scan links
+  into SI pins, and 6,847 buffers; the shift pass (the pclk and clk cuts
+  lifted, and ``presetn`` timed) found 89 endpoints, the worst -41.7 ps into
+  ``u_cfg_sync.u_status_acknowledge_sync.stage1``, and placed 356 buffers;
+- 110 drivers upsized for slew, 7,467 cells to legalize and 14,923 nets to
+  route again (top run 12: 1,494 and 2,996);
+- the detailed route stopped twice with DRT-1231 (no access point, at
+  ``u_egress.next_slot[120][0]/SE`` after two iterations and at
+  ``u_steer.g_queue[2].g_record[2].value[48]/SI`` after two more), and the
+  stage cleared the wires around each pin and began again. The third start
+  read 13,645 violations after its first iteration.
+
+The 20 ps margin put about seven times as many buffers into the layout as
+top run 12's ECO, and the router lost pin access among them. The next round
+needs a margin near 10 ps, with the few links that sign-off reads worse than
+the ECO mended apart. The layout that the sign-off groups below read is run
+14's routed database before the ECO, finished as it stands
+(``5_3_eco.odb`` is a copy of ``5_2_route.odb``, as the stage makes it for a
+level without the ECO).
