@@ -229,12 +229,12 @@ The chain lengths will be given with the stitched netlist.
 Hand-off views
 --------------
 
-Each view is built by the repository's make flow from a clean checkout and
-the installed tools. None of the block's own views has been built yet. The
-only views that exist are those of the merge slice that the top placement
-reads, a LEF abstract and a Liberty model for SS, TT and FF, written from
-slice placement 3 with ideal clocks. They are estimates and are not hand-off
-views.
+``make handoff`` gathers the views of both levels into ``build/handoff``. It
+has not yet been run from a clean checkout: the views that exist were written
+by the commands of the flow's stages from the layouts named below (the run
+records Slice routing and final layout, Top clock tree and routing). The
+top's layout is top run 14, routed without an ECO round, and is not the
+layout to hand off.
 
 .. list-table::
    :header-rows: 1
@@ -243,32 +243,33 @@ views.
      - content
      - state
    * - GDS
-     - the routed block with the four slices merged in
-     - not built, no routed database
+     - the routed block with the four slices merged in, and the slice
+     - written: slice run 5; top run 14 (no ECO round)
    * - LEF
-     - abstract of the block, pins on their edges, M1 to M9 obstructed
-     - not built
+     - abstract of each level, pins on their edges
+     - written: slice run 5; top run 14
    * - Liberty
-     - timing model of the block, one file for each corner: SS 0.63 V 100 C,
+     - timing model of each level, one file for each corner: SS 0.63 V 100 C,
        FF 0.77 V 0 C and TT 0.70 V 25 C
-     - not built
+     - written: slice run 5; top run 14
    * - netlist
      - final Verilog of the block and of the slice, with scan
-     - not built; synthesized netlists of both levels exist
+     - written with each final layout
    * - SPEF
-     - parasitics of the block and of the slice, max RC for SS, min RC for FF,
-       and typical
-     - not built
+     - parasitics of the block and of the slice; ASAP7 has one set of RC
+       rules, so one extraction serves every corner
+     - written with each final layout
    * - SDC
-     - constraints of the block for ``func`` and for ``shift``
-     - written, not yet checked on a routed database
+     - constraints of each level for ``func`` and for ``shift``
+     - read by sign-off on both levels (the sdc check passes)
    * - IR maps
      - static drop of ``VDD`` and ``VSS`` at 1.25 times the virus power, for
-       the block, the slice and the flat sum
-     - not built; only the early runs at the floorplan exist
+       the block and the slice (``runs/vwc_ir_*.png``,
+       ``runs/vwc_slice_ir_*.png``)
+     - written by ``make flat-ir-maps`` on top run 14 and slice run 5
    * - virus stimulus
      - the testbench run ``+test=virus``, which gives the power workload
-     - passes at commit ``7aadef2``
+     - passes in both levels' sign-off runs
 
 The block's Liberty models are written from an SDC without the clock port's
 driving cell, one corner to a session, because a model written with several
@@ -277,37 +278,26 @@ corners loaded carries the slow clock-to-output into each corner.
 Open items
 ----------
 
-The design is not signed off. As this version stands:
+The design is not signed off. As this version stands (the run records Sign-off
+runs and Top clock tree and routing give each figure's run):
 
-* There is no routed database and no GDS of either level, and no full
-  sign-off run has been made. No clock tree, routing, hold, power, sign-off
-  IR, DRC or LVS figure exists.
-* Placed timing, at SS with ideal clocks and placement parasitics, misses at
-  the top. Top placement 1 reaches -230 ps, or -117 ps with ``scan_en`` cut,
-  and top placement 2, with the fabric ports packed together, -1,032 ps after
-  global placement (the run record Top floorplan and placement). Top
-  placement 3 on the final outline stopped before placement, so no placed top
-  exists on that outline. The top placements were made from a netlist
-  synthesized before the present RTL and read the slice as the estimated
-  views above.
-* The slice missed at its placements in the table of runs (slice placement 3,
-  -134 ps WNS and -162 ns TNS). After the RTL changes of the run record Slice
-  timing closure at placement it meets the clock at placement with +33.9 ps,
-  with 8 merge entries. No placement of the slice with 6 merge entries is
-  recorded yet.
-* All eleven testbench runs pass on the RTL at commit ``7aadef2``, from zero
-  and from a random initial state, with ``MERGE_ENTRIES`` at 8, and the slice
-  timing closure record gives the same latency and virus figures for the
-  slice changed at commit ``49c0e81``. The worst line latency is 13 cycles
-  against the specification's 14, and the virus gives 4000.0 FP16 records and
-  500.1 lines per 1,000 cycles. ``MERGE_ENTRIES`` is set to 6 for the design,
-  and no run at 6 is recorded yet.
-* The protocol models have been checked with no error, at the reduced sizes
-  that the protocol models manual gives.
-* The early IR runs at the floorplan, on the plan's power, give 0.11% in the
-  slice and 0.70% at the top against 0.4% and 2.0%. They are estimates and
-  not the sign-off figures.
-* The slice port budgets start at 40% of the period outside the slice and may
-  move after the first flat timing, which has not been run. The run of the
-  record buses to the eastern slices within that budget is an open finding of
-  the design review.
+* The slice has a recorded SIGNOFF PASS (slice sign-off run 7): setup
+  +5.25 ps and hold +9.7 ps at sign-off, IR drop 0.312%, DRC (on 52 of 260
+  windows) and LVS pass.
+* The top's layout, top run 14, is routed with no DRC violation and has had
+  no ECO round. The sign-off's timing and layout groups on it (top sign-off
+  run 4, not a whole run) read setup -53.8 ps at SS in ``func`` (from
+  ``fab_ready`` into the fabric output registers), hold -11.1 ps in ``func``
+  and -40.3 ps in ``shift`` at FF, 36 pins over the slew limit and 28 clock
+  pins over 60 ps at TT (lockup latches, up to 185 ps). Port skew, IR drop
+  (1.951% against 2.0%), equivalence and the rtl comparison pass. The last
+  whole top run (top sign-off run 3, on top run 12) passed routing, DRC (on
+  312 of 1,560 windows) and LVS.
+* Flat timing across the hierarchy on top run 14 misses setup by 61.5 ps at
+  SS in ``func``; the boundary paths between the slices and the top meet
+  hold by 12.8 ps at SS and 5.4 ps at FF.
+* Flat static drop: 2.263% at ``u_slice1`` against 2.4% (2.828% at 1.25
+  times, against 3%), with the macros' power taken from the plan.
+* 40 of 57 internal wide buses do not flip between consecutive words in the
+  virus; the per-bus rules are to be settled first (``signoff/pending``).
+* ``make signoff`` and ``make handoff`` have not been run from an empty build.
