@@ -689,7 +689,8 @@ run: ``signoff run signoff/vwc.toml -j 13 --only
 slack,clocks,electrical,corners,parasitics,sdc,constrained,exceptions,levels,equiv,rtl,power,ir,placement,grid
 --out build/signoff/vwc.t14``, on main (commit ``84f6a14``, with the
 ``vwc:levels`` and ``vwc:rtl`` rows taken out of ``signoff/pending``), from
-02:43 on 2026-12-27, with nothing else heavy on the machine. Routing, DRC,
+02:43 on 2026-12-27, beside the own checks below and, until 02:45, one
+global-route trial on four threads. Routing, DRC,
 LVS, antenna, crossings, the bench, coverage, mutants, gate-level
 simulation, size, structure and macros were left out to finish within the
 session.
@@ -738,7 +739,8 @@ The setup misses start at ``fab_ready`` and end in the fabric output
 registers (``fab_addr[29]_reg``, ``fab_be[16]_reg``, ``fab_data[255]_reg``),
 which the egress output clock gate clocks 86 ps ahead of the mean register
 latency that the input delay counts from. The ``oldest_epoch[0]`` paths of
-run 3 and the ingress skid gate paths are no longer among the worst. The
+run 3 still miss, by up to 30.8 ps (into ``fab_data[6]_reg``), and the ingress
+skid gate's enable now meets setup by 17.2 ps (from ``exp_lane_mask[2]``). The
 hold misses are the ones that the ECO round repairs on the extracted
 layout: scan links into SI pins in func, and in shift the links between
 ``pclk`` and ``clk`` (``u_cfg_sync.status_acknowledge`` into its synchronizer

@@ -699,8 +699,9 @@ stopped at 02:41, in its detailed route:
   hold -11.08 ps (TNS -47.7 ps), one pin over the slew limit (400.1 ps);
 - six clock drivers upsized; setup repair by Vt swaps, sizing and pin swaps
   left -63.70 ps and 301 endpoints;
-- hold with the 20 ps margin: 6,578 endpoints under it, nearly all scan links
-  into SI pins, and 6,847 buffers; the shift pass (the pclk and clk cuts
+- hold with the 20 ps margin: 6,578 endpoints under it (the worst, -11.8 ps,
+  a scan link into ``u_egress.g_rx[2].u_rx.entry[306]/SI``), and 6,847
+  buffers; the shift pass (the pclk and clk cuts
   lifted, and ``presetn`` timed) found 89 endpoints, the worst -41.7 ps into
   ``u_cfg_sync.u_status_acknowledge_sync.stage1``, and placed 356 buffers;
 - 110 drivers upsized for slew, 7,467 cells to legalize and 14,923 nets to
@@ -711,8 +712,8 @@ stopped at 02:41, in its detailed route:
   stage cleared the wires around each pin and began again. The third start
   read 13,645 violations after its first iteration.
 
-The 20 ps margin put about seven times as many buffers into the layout as
-top run 12's ECO, and the router lost pin access among them. The next round
+The 20 ps margin put about eight times as many hold buffers into the layout
+as top run 12's ECO (7,203 against 897), and the router lost pin access among them. The next round
 needs a margin near 10 ps, with the few links that sign-off reads worse than
 the ECO mended apart. The layout that the sign-off groups below read is run
 14's routed database before the ECO, finished as it stands
