@@ -26,16 +26,19 @@ ports red, the top's registers by unit.
 The design is not signed off. The slice has a recorded SIGNOFF PASS on the
 GDS that the top holds (slice sign-off run 7). The top's last whole recorded
 sign-off run is top run 3, on top run 12's layout: setup missed by 88.6 ps,
-hold by 80.2 ps in shift, port skew and one clock pin's slew failed, and
-every other check passed. Top run 14 rebuilt the top from the clock tree
-with the register tree split west and east and setup repair without
-buffering at global route; it is routed with no DRC violation, and its ECO
-round was stopped (too many hold buffers for the router). The sign-off's
-timing and layout groups on its routed layout before any ECO (top sign-off
-run 4, not a whole run): setup -53.8 ps at SS in func (TT and FF pass), port
-skew passes, hold -11.1 ps in func and -40.3 ps in shift at FF, 36 pins over
-the slew limit and 28 clock pins over 60 ps (the lockup latches, up to
-185 ps), all of which that ECO round is there to repair but the clock pins.
+hold by 80.2 ps in shift, port skew and one clock pin's slew failed, the rtl
+check failed in that whole run (it passed alone, and in top run 4), and the
+other checks passed. Top run 14 rebuilt the top from the clock tree with the
+register tree split west and east and setup repair without buffering at
+global route; the detailed router left no violation, and its ECO round was
+stopped (too many hold buffers for the router). The sign-off's timing,
+power, IR and equivalence groups on its routed layout before any ECO (top
+sign-off run 4, not a whole run: routing, DRC and LVS were not run on it):
+setup -53.8 ps at SS in func (TT and FF pass), port skew passes, hold
+-11.1 ps in func and -40.3 ps in shift at FF, 36 pins over the slew limit,
+and 28 clock pins over 60 ps (the lockup latches, up to 185 ps). An ECO
+round is meant to repair the hold and slew misses; the lockup latches' clock
+pins need a change at the clock tree.
 The top's layout was made by the commands of the flow's stages outside
 make, and is not the layout that `make` builds from this commit. Every miss
 stands in `signoff/pending`, with its figure and cause.
