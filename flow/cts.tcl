@@ -304,6 +304,53 @@ foreach pass {1 2} {
   estimate_parasitics -placement
 }
 
+# lockup latches onto a nearby net of the register tree (CLOCK_LOCKUP_REACH_UM, off unless
+# the level sets it)
+# The tree builder can hang a lockup latch on a net whose driver is far away: at the top,
+# 25 of 33 hung on first-level nets about 92 um from their drivers, and read up to 185 ps of
+# clock-pin slew at TT after routing (top run 14). A latch whose driver lies beyond the
+# reach is moved to the net, driven within the reach, whose arrival comes nearest the
+# registers' median latency; the tree itself stays as built. With 40 um on top run 13's
+# placement, 26 latches moved and the farthest lay 38.8 um from its new driver; the stage
+# ended at -86.6 ps setup, -30.1 ns TNS and -9.3 ps hold (top run 13: -79.3 ps, -27.3 ns,
+# -9.3 ps), with the level's delay chain kept (top run 14, clock tree trials). No level
+# sets it yet: it has not been routed.
+if {[info exists ::env(CLOCK_LOCKUP_REACH_UM)]} {
+  set lockup_reach [expr {$::env(CLOCK_LOCKUP_REACH_UM) * $dbu}]
+  set moved 0
+  set left 0
+  foreach inst [$block getInsts] {
+    if {![string match DLL* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin [$inst findITerm CLK]
+    set net [$pin getNet]
+    if {$net eq "NULL" || [lsearch -exact $root_nets $net] < 0} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    if {abs($driver_x - $x) + abs($driver_y - $y) <= $lockup_reach} {
+      continue
+    }
+    set feed [best_feed $feeds $target $x $y $lockup_reach]
+    if {$feed eq ""} {
+      incr left
+      continue
+    }
+    $pin disconnect
+    $pin connect [lindex $feed 0]
+    incr moved
+  }
+  utl::info FLW 314 "$moved lockup latches moved onto a register tree net within\
+ $::env(CLOCK_LOCKUP_REACH_UM) um, $left without one"
+  estimate_parasitics -placement
+}
+
 # A hardened block's registers sit its own tree's latency behind its clock pin, so the
 # block is fed that much earlier (BLOCK_LATENCY_PS, the median register latency that the
 # block's own tree step reported).

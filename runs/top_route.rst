@@ -687,9 +687,20 @@ The trial with the option went on through the committed global-route stage
 left -89.85 ps and 1,366 endpoints (run 14: -84.0 ps and 397), and the stage
 ended at -102.6 ps on ``oldest_epoch[0]`` to ``fab_addr[25]``, TNS -33.1 ns
 and hold +6.6 ps (run 14: -84.1 ps on its worst functional path, -14.1 ns,
-+8.0 ps), with 109,067 um2. The option is set for no level; the next try
-for the lockup latches is to move each one onto the nearest leaf net after
-the tree is built, which leaves the tree itself as it is.
++8.0 ps), with 109,067 um2. The option is set for no level.
+
+A last clock tree trial (four threads, 03:42 to 03:58, beside CI) left the
+tree as built and moved each lockup latch whose driver lay more than 40 um
+away onto the register-tree net, driven within 40 um, whose arrival came
+nearest the registers' median (``CLOCK_LOCKUP_REACH_UM=40``, now an option of
+``flow/cts.tcl`` that no level sets). 26 latches moved, and the farthest then
+lay 38.8 um from its driver (before: about 92 um, and 136 um for one). The
+two latches on gated clocks in the egress, 79.1 and 72.8 um from their
+drivers, are on nets outside the register tree and were left. The stage
+ended at -86.6 ps setup on a ``fab_ready`` path, -30.1 ns TNS and -9.3 ps
+hold, with 15,264 hold buffers and 109,000 um2 (top run 13: -79.3 ps,
+-27.3 ns, -9.3 ps, 15,157, 108,992 um2), and the level's delay chain stayed.
+It has not been taken through global routing.
 
 Top run 14's ECO round (``flow/eco_clock.tcl`` and ``flow/eco.tcl`` of commit
 ``e402c89`` with ``ECO_HOLD_MARGIN_PS=20``, ten threads, from 00:54) was
