@@ -422,6 +422,15 @@ it, and the DRC count is the detailed router's. Area is the design area that
      - 0
      - not run
      - 109,067 um2, 72%
+   * - top run 14 trial, lockup latches moved onto register-tree nets within 40 um (:doc:`top_route`)
+     - ``vwc``
+     - clock tree with repairs
+     - -86.6 ps after the tree
+     - -30.1 ns
+     - -9.3 ps after the tree
+     - 0
+     - not run
+     - 109,000 um2, 72%
    * - top sign-off run 4, timing and layout groups on run 14's routed layout (:doc:`signoff_runs`)
      - ``vwc``
      - partial sign-off run, 15 checks
