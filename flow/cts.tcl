@@ -58,21 +58,16 @@ proc clock_buffer_create {master name feed_net out_net x y} {
 # the egress (1,422 of 1,757 free-running registers). The 335 west of the spine then hung
 # on long branches, clocked up to 144 ps after the median at the tree (top run 11). With a
 # root buffer at the centroid of each side, the builder makes a tree for each (top run 13).
-# Lockup latches stay on the clock net with the clock gates unless CLOCK_SPLIT_LATCHES is 1.
-# There the tree builder reached 25 of the top's 33 from its first-level nets, about 92 um
-# away, and after routing the worst read 185.1 ps of clock-pin slew at TT (top run 14).
-# With them in the groups, a trial clock tree put each of those 25 within 3 um of its leaf
-# buffer, but the level's delay chain was no longer placed, and at global route the trial
-# read -102.6 ps and -33.1 ns of setup against run 14's -84.1 ps and -14.1 ns on its
-# functional paths (top run 14, clock tree trials). No level sets it.
+# Lockup latches stay on the clock net with the clock gates. Put into the groups, they lay
+# within 3 um of their leaf buffers, but the level's delay chain was no longer placed and
+# global route read -102.6 ps and -33.1 ns against -84.1 ps and -14.1 ns (top run 14,
+# clock tree trials); CLOCK_LOCKUP_REACH_UM below moves them instead.
 if {[info exists ::env(CLOCK_SPLIT_X_UM)]} {
   set split_x [expr {int($::env(CLOCK_SPLIT_X_UM) * $dbu)}]
-  set split_latches [expr {[info exists ::env(CLOCK_SPLIT_LATCHES)] && $::env(CLOCK_SPLIT_LATCHES)}]
   set sides {west {} east {}}
   foreach pin [$clock_net getITerms] {
     set inst [$pin getInst]
-    set master_name [[$inst getMaster] getName]
-    if {![is_register $master_name] && !($split_latches && [string match DLL* $master_name])} {
+    if {![is_register [[$inst getMaster] getName]]} {
       continue
     }
     lassign [$inst getLocation] x y

@@ -687,7 +687,8 @@ The trial with the option went on through the committed global-route stage
 left -89.85 ps and 1,366 endpoints (run 14: -84.0 ps and 397), and the stage
 ended at -102.6 ps on ``oldest_epoch[0]`` to ``fab_addr[25]``, TNS -33.1 ns
 and hold +6.6 ps (run 14: -84.1 ps on its worst functional path, -14.1 ns,
-+8.0 ps), with 109,067 um2. The option is set for no level.
++8.0 ps), with 109,067 um2. The option was set for no level and was taken
+out of ``flow/cts.tcl`` again once the re-feed below had replaced it.
 
 A last clock tree trial (four threads, 03:42 to 03:58, beside CI) left the
 tree as built and moved each lockup latch whose driver lay more than 40 um
