@@ -8,9 +8,9 @@ four copies of the merge slice ``vwc_slice``, which the chip never sees as
 separate blocks. The port behaviour is that of the interface manual, and the
 design and its budgets are those of the specification.
 
-The block is not signed off. Both levels have been placed on trial floorplans,
-but no level has been routed, and the figures below are those of the placement
-runs or of the specification's plan, as each says (see Open items).
+The block is not signed off. Both levels are routed, and the slice has a
+recorded sign-off pass, while the top still has open items (see Open items).
+Each figure below names the run that gave it, or is the specification's plan.
 
 Outline, layers and supply
 --------------------------
@@ -34,7 +34,7 @@ Outline, layers and supply
    * - bumps
      - ``VDD`` and ``VSS`` alternating on a 50 um checkerboard over the whole block
    * - virus power
-     - about 0.2 W, a plan estimate
+     - 274.6 mW at TT on the virus workload (top sign-off run 4, on top run 14)
 
 Because the block uses all layers up to M9, no chip-level wire may cross it.
 Each bump feeds the block's M9 straps under a 16 um square pad, and these feed
@@ -129,8 +129,7 @@ uncertainty on both clocks, and the jitter of the chip's clocks must fit in
 these. All logic uses the rising edge, and both clocks are taken with a 50%
 duty cycle. The two clocks may have any phase relation, because the only
 paths between them are the block's own synchronized crossings. The insertion
-delay of the block's clock tree will be given in its Liberty model once the
-block is routed.
+delay of the block's clock tree is given in its Liberty model.
 
 Resets
 ------
@@ -224,7 +223,9 @@ lockup latch where the chain changes clock. For shift, ``test_mode`` is 1,
 Capture uses ``scan_en`` at 0 with ``test_mode`` still 1. Each clock gate is
 transparent while ``scan_en`` is 1. ``scan_in[0]`` is timed against ``pclk``
 and the other scan ports against ``clk``, each with half the period outside.
-The chain lengths will be given with the stitched netlist.
+A chain takes 4,937 shift cycles (chain 0: 4,938), 1,369 to 1,373 of the top's
+flops, four or five lockup latches and the four slice segments, as the top's
+chain table from the chain stage gives them (top run 14).
 
 Hand-off views
 --------------

@@ -52,12 +52,25 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
-# clock drivers from the first session
+# clock drivers and lockup latches from the first session
 set db [ord::get_db]
 set list [open $::env(ECO_CLOCK)]
 set upsized 0
+set moved 0
 foreach line [split [read $list] "\n"] {
   # names keep their escapes, so the line is split as text, not read as a list
+  if {[regexp {^lockup (\S+) (\S+)$} $line all name net_name]} {
+    set inst [$block findInst $name]
+    set net [$block findNet $net_name]
+    if {$inst eq "NULL" || $net eq "NULL"} {
+      utl::error FLW 726 "lockup $name or clock net $net_name not found"
+    }
+    set pin [$inst findITerm CLK]
+    $pin disconnect
+    $pin connect $net
+    incr moved
+    continue
+  }
   if {![regexp {^(\S+) (\S+)$} $line all name master]} {
     continue
   }
@@ -70,7 +83,33 @@ foreach line [split [read $list] "\n"] {
   incr upsized
 }
 close $list
-utl::info FLW 712 "$upsized clock drivers upsized"
+utl::info FLW 712 "$upsized clock drivers upsized, $moved lockup latches moved"
+
+# useful skew at one clock pin (ECO_CLOCK_DELAY, pin:buffers:cell, set by a level)
+# Buffers are chained in front of the pin where its registers capture from ports that are
+# timed from the mean latency while the tree clocks them early. Their new nets are clock nets.
+# A later round adds only the buffers that an earlier one did not place.
+if {[info exists ::env(ECO_CLOCK_DELAY)]} {
+  lassign [split $::env(ECO_CLOCK_DELAY) :] pin_name stages master
+  set pin [get_pins $pin_name]
+  if {[llength $pin] != 1 || [llength [get_lib_cells -quiet */$master]] == 0} {
+    utl::error FLW 727 "clock delay: pin $pin_name or cell $master not found"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  set placed [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] eco_skew_*]]
+  for {set stage [expr {$placed + 1}]} {$stage <= $stages} {incr stage} {
+    insert_buffer -buffer_cell $master -load_pins $pin -location $location \
+      -buffer_name eco_skew_$stage -net_name eco_skew_$stage
+  }
+  foreach net [$block getNets] {
+    if {[string match eco_skew_* [$net getName]]} {
+      $net setSigType CLOCK
+    }
+  }
+  utl::info FLW 728 "[expr {max(0, $stages - $placed)}] buffers of $master added in front of $pin_name, $stages in all"
+}
 
 # slew and capacitance with a margin for the difference between extractions, then timing
 # Setup keeps a margin too: the first ECO of slice run 3 met setup by 0.46 ps on its own

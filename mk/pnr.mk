@@ -200,8 +200,12 @@ LEVEL_VIEWS_vwc := $(SLICE_LEF) $(PNR_SLICE)/vwc_slice_ss.lib $(PNR_SLICE)/vwc_s
 # Global routing repairs its setup without buffering (flow/route_global.tcl). Its ECO keeps
 # the default hold margin: with ECO_HOLD_MARGIN_PS=20, top run 14's ECO placed 6,847 hold
 # buffers and its detailed route lost pin access among them (flow/eco.tcl).
+# The ECO delays the egress output clock gate by two buffers: the fabric output registers
+# behind it were clocked 86 ps ahead of the mean latency that fab_ready is timed from, and
+# missed setup by up to 54 ps at SS, while every path that they launch had over 100 ps to
+# spare (top run 14, top sign-off run 4).
 LEVEL_TUNING_vwc := HOLD_ROUTED_MARGIN_PS=8 MACRO_CLOCK_LEAD_PS=30 CLOCK_SPLIT_X_UM=230 \
-  GRT_SETUP_SIZING_ONLY=1
+  GRT_SETUP_SIZING_ONLY=1 ECO_CLOCK_DELAY=u_egress.u_out_gate.u_icg/CLK:2:BUFx12_ASAP7_75t_L
 LEVEL_ENV_vwc = $(TOP_BLOCK) SLICE_CHAINS=$(PNR_SLICE)/reports/chains.tsv \
   BLOCK_LATENCY_PS=$$(cat $(PNR_SLICE)/reports/clock_latency.txt) $(LEVEL_TUNING_vwc)
 level_env = LEVEL=$(1) SDC=$(LEVEL_SDC_$(1)) TOP_LAYER=$(LEVEL_LAYER_$(1)) REPORTS=$(BUILD)/$(1)/reports $(LEVEL_ENV_$(1))
