@@ -282,14 +282,21 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
-# wires of the nets whose pins changed or moved
+# wires of the nets whose pins changed or moved, or of every net where the level sets
+# ECO_ROUTE_ALL
+# At the top, the detailed route around 1,351 new and resized cells among the old wires
+# stopped once on a pin without access point and then kept 566 violations from its fifth
+# to its 64th iteration, on M1 and M2 around the ingress and the egress output registers
+# (top run 15, first ECO). The detailed route from the global routes had converged there.
+set route_all [expr {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)}]
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   set name [$net getName]
-  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_signature $net]} {
+  if {!$route_all && [dict exists $nets_before $name] &&
+      [dict get $nets_before $name] eq [net_signature $net]} {
     continue
   }
   if {[$net getWire] ne "NULL"} {
@@ -335,10 +342,12 @@ proc clear_around {block pin_name} {
 }
 
 # The error's text is only in the log, so the router's output is also kept in a string.
+# A route of every net ends after 30 iterations, as the detailed-route stage does.
+set end_iteration [expr {$route_all ? 30 : 64}]
 set tries 0
 while 1 {
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $::env(REPORTS)/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+  set failed [catch {detailed_route -output_drc $::env(REPORTS)/5_3_eco_drc.rpt -droute_end_iter $end_iteration -verbose 1} message]
   set output [utl::teeStringEnd]
   if {!$failed} {
     break
@@ -347,7 +356,8 @@ while 1 {
   if {$tries > 6 || ![regexp {Pin (\S+) does not have access point} $output all pin_name]} {
     utl::error FLW 716 "detailed route stopped: $message"
   }
-  utl::warn FLW 717 "no access point at $pin_name: [clear_around $block $pin_name] wires around it removed, routing again"
+  set cleared [clear_around $block $pin_name]
+  utl::warn FLW 717 "no access point at $pin_name: $cleared wires around it removed, routing again"
 }
 check_antennas
 
