@@ -731,3 +731,50 @@ the ECO mended apart. The layout that the sign-off groups below read is run
 14's routed database before the ECO, finished as it stands
 (``5_3_eco.odb`` is a copy of ``5_2_route.odb``, as the stage makes it for a
 level without the ECO).
+
+Top run 15: ECO round on top run 14
+-----------------------------------
+
+Top run 15 is one ECO round on top run 14's routed database
+(``build/vwc/5_2_route.odb``, linked into ``build/vwc_t15``), by the commands of
+the ECO stage run outside make with the top's level settings, on 2026-12-27.
+
+The first session (``flow/eco_clock.tcl`` of commit ``ea869b1``, ten threads,
+05:14 to 05:18) read 32 clock pins over its 50 ps target at TT, the worst
+185.1 ps at ``scan_lockup_4_3``, and listed four clock drivers to upsize and
+26 lockup latches to move. Two earlier sessions of the same day, which
+searched the free-running register tree only, found no net within 60 um for
+the seven latches at about (108, 124) um. With gated register nets allowed,
+every latch found a net, the farthest 40 um from its new driver (before:
+about 92 um, one 136 um), 16 of them on gated nets of the ingress, the egress
+and the steering queues.
+
+The second session (``flow/eco.tcl``, 14 threads in its detailed route) made
+the edits below, the same in both attempts:
+
+- two ``BUFx12_ASAP7_75t_L`` in front of ``u_egress.u_out_gate.u_icg/CLK``
+  (``ECO_CLOCK_DELAY``). On the session's own extraction, setup went from
+  -64.78 ps to -35.83 ps with the buffers alone (nets of the new buffers
+  without parasitics), and 596 endpoints were under the 10 ps setup margin;
+- setup repair by Vt swaps, sizing and pin swaps: -34.75 ps, 222 endpoints,
+  still led by ``fab_ready`` into ``fab_addr[29]_reg``;
+- hold at the default 10 ps margin: 826 endpoints, 900 buffers (worst before,
+  -29.7 ps into ``fab_data[168]_reg/SI`` from ``u_egress.skid_beat[168]``,
+  which the delayed clock made later); the shift pass: 89 endpoints, 269
+  buffers (worst -40.3 ps into ``u_cfg_sync.u_status_acknowledge_sync.stage1``);
+- 110 drivers upsized for slew, 1,351 new or resized cells legalized.
+
+In the first attempt (commit ``ea869b1``, 05:21 to 06:36) only the 2,875
+nets whose pins had changed were routed again. The detailed route stopped
+with DRT-1231 at ``u_ingress.skid_beat[503]/SI`` in its third iteration; the
+stage cleared 109 wires around that pin and began again. The second start
+read 5,606, 1,212, 1,066, 584 and 569 violations after its first five
+iterations and then 566 from the sixth to the 64th (278 metal spacing, 130
+end-of-line keep-out, 105 shorts; 413 on M2 and 98 on M1), clustered around
+(140 to 200, 120 to 180) um and (480, 140) um. The session then stopped with
+a Tcl error before writing its database. The report is kept in
+``build/vwc_t15/first_eco``.
+
+The second attempt (commit ``79df12e``, ``ECO_ROUTE_ALL=1``, from 06:38)
+removed the wires of all 74,291 nets after the same edits and routed them
+again from the global routes for at most 30 iterations, beside CI.
