@@ -282,13 +282,14 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
-# wires of the nets whose pins changed or moved, or of every net where the level sets
-# ECO_ROUTE_ALL
+# wires of the nets whose pins changed or moved, or in the first round of a level that
+# sets ECO_ROUTE_ALL, of every net
 # At the top, the detailed route around 1,351 new and resized cells among the old wires
 # stopped once on a pin without access point and then kept 566 violations from its fifth
 # to its 64th iteration, on M1 and M2 around the ingress and the egress output registers
 # (top run 15, first ECO). The detailed route from the global routes had converged there.
-set route_all [expr {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)}]
+set first_round [expr {![info exists ::env(ECO_ROUND)] || $::env(ECO_ROUND) == 1}]
+set route_all [expr {$first_round && [info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)}]
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {

@@ -280,7 +280,7 @@ $(BUILD)/%/5_3_eco.odb: $(BUILD)/%/5_3_eco.hash
 	    > $(@D)/logs/5_3_eco_clock_r$$round.log 2>&1 || { tail -25 $(@D)/logs/5_3_eco_clock_r$$round.log; exit 1; }; \
 	  echo "openroad flow/eco.tcl, round $$round"; \
 	  $(PNR_ENV) INPUT=$$in OUTPUT=$$out SPEF=$(@D)/5_3_eco_r$$round.spef ECO_CLOCK=$(@D)/reports/eco_clock_r$$round.txt \
-	    $(call level_env,$*) timeout $(PNR_TIMEOUT) openroad -no_init -exit flow/eco.tcl \
+	    ECO_ROUND=$$round $(call level_env,$*) timeout $(PNR_TIMEOUT) openroad -no_init -exit flow/eco.tcl \
 	    > $(@D)/logs/5_3_eco_r$$round.log 2>&1 || { tail -25 $(@D)/logs/5_3_eco_r$$round.log; exit 1; }; \
 	  in=$$out; \
 	done; \

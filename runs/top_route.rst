@@ -778,3 +778,45 @@ a Tcl error before writing its database. The report is kept in
 The second attempt (commit ``79df12e``, ``ECO_ROUTE_ALL=1``, from 06:38)
 removed the wires of all 74,291 nets after the same edits and routed them
 again from the global routes for at most 30 iterations, beside CI.
+Its detailed route read 21,779, 3,121, 2,254, 105, 6, 6, 2 and 2 violations
+after its first eight iterations and 0 after the ninth (50 minutes, 779,352 um
+of wire and 736,871 vias; top run 14: 778,475 um and 731,386). The chain then
+ran fill, DEF, netlist, SPEF and GDS (07:33 to 07:35), and the top's views
+were written one session a corner.
+
+Two sessions of the flow's own read the final database on its SPEF before
+the sign-off run (``/var/cache`` scripts, the same reading on top run 14
+matched top sign-off run 4's clock-pin slew and slew to 0.01 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - final extraction
+     - top run 14 (no ECO)
+     - top run 15
+   * - setup, func, SS
+     - -61.41 ps
+     - -28.84 ps
+   * - hold, func, SS
+     - +2.23 ps
+     - -3.78 ps
+   * - clock pins over 60 ps at TT (of 11,045)
+     - 31, worst 185.06 ps at ``scan_lockup_4_3``
+     - 3, worst 99.77 ps at ``u_ingress.u_head_gate.u_icg``
+   * - pins over the 0.32 ns slew limit at SS
+     - 36, worst 0.4001 ns at ``_69623_/Y``
+     - 3, worst 0.3374 ns at ``beat_addr[37]/D``
+   * - port registers of ``clk``: latest and earliest against their mean
+     - +48.6 ps, -24.4 ps
+     - +48.8 ps, -30.3 ps
+
+The port-register figures are the session's own, from late arrivals with the
+derate: on top run 14 sign-off read 45.3 ps where the session read 48.6 ps.
+No lockup latch reads over 49.1 ps (``scan_lockup_5_1``, which was not moved). The
+two clock gates over the limit sit on nets that the route of every net laid
+again: ``u_ingress.u_head_gate`` read 88.8 ps before the ECO, whose driver
+the ECO's first session upsized, and ``u_pack.u_stage1_gate`` was under
+50 ps. The hold miss at SS, where the ECO had left every path at +10 ps on
+its own extraction, also follows the new wires, since the repair ran before
+the route. A second round, whose route keeps the wires of untouched nets, is
+meant to mend these (``ECO_ROUND`` in ``flow/eco.tcl``).

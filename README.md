@@ -16,7 +16,7 @@ registers of each unit in its own colour.
 
 <img src="runs/vwc_final.png" width="600" alt="routed top level">
 
-The top after routing and fill, before any ECO round (top run 14 in
+The top after its first ECO round, routing and fill (top run 15 in
 `runs/top_route.rst`, drawn by `flow/pnr_image.tcl` and `flow/pnr_image.py`
 from its final database): the four slices and the egress macros dark grey,
 ports red, the top's registers by unit.
