@@ -203,8 +203,9 @@ LEVEL_VIEWS_vwc := $(SLICE_LEF) $(PNR_SLICE)/vwc_slice_ss.lib $(PNR_SLICE)/vwc_s
 # The ECO delays the egress output clock gate by two buffers: the fabric output registers
 # behind it were clocked 86 ps ahead of the mean latency that fab_ready is timed from, and
 # missed setup by up to 54 ps at SS, while every path that they launch had over 100 ps to
-# spare (top run 14, top sign-off run 4). Its ECO routes every net again from the global
-# routes, since the route among the old wires stalled at 566 violations (top run 15).
+# spare (top run 14, top sign-off run 4). Its first ECO round routes every net again from
+# the global routes, since the route among the old wires stalled at 566 violations (top
+# run 15).
 LEVEL_TUNING_vwc := HOLD_ROUTED_MARGIN_PS=8 MACRO_CLOCK_LEAD_PS=30 CLOCK_SPLIT_X_UM=230 \
   GRT_SETUP_SIZING_ONLY=1 ECO_CLOCK_DELAY=u_egress.u_out_gate.u_icg/CLK:2:BUFx12_ASAP7_75t_L \
   ECO_ROUTE_ALL=1
