@@ -34,7 +34,7 @@ Outline, layers and supply
    * - bumps
      - ``VDD`` and ``VSS`` alternating on a 50 um checkerboard over the whole block
    * - virus power
-     - 274.6 mW at TT on the virus workload (top sign-off run 4, on top run 14)
+     - 274.9 mW at TT on the virus workload (top sign-off run 5, on top run 15)
 
 Because the block uses all layers up to M9, no chip-level wire may cross it.
 Each bump feeds the block's M9 straps under a 16 um square pad, and these feed
@@ -234,8 +234,8 @@ Hand-off views
 has not yet been run from a clean checkout: the views that exist were written
 by the commands of the flow's stages from the layouts named below (the run
 records Slice routing and final layout, Top clock tree and routing). The
-top's layout is top run 14, routed without an ECO round, and is not the
-layout to hand off.
+top's layout is top run 15, one ECO round on top run 14, which sign-off
+leaves open (see Open items).
 
 .. list-table::
    :header-rows: 1
@@ -245,14 +245,14 @@ layout to hand off.
      - state
    * - GDS
      - the routed block with the four slices merged in, and the slice
-     - written: slice run 5; top run 14 (no ECO round)
+     - written: slice run 5; top run 15
    * - LEF
      - abstract of each level, pins on their edges
-     - written: slice run 5; top run 14
+     - written: slice run 5; top run 15
    * - Liberty
      - timing model of each level, one file for each corner: SS 0.63 V 100 C,
        FF 0.77 V 0 C and TT 0.70 V 25 C
-     - written: slice run 5; top run 14
+     - written: slice run 5; top run 15
    * - netlist
      - final Verilog of the block and of the slice, with scan
      - written with each final layout
@@ -285,20 +285,20 @@ runs and Top clock tree and routing give each figure's run):
 * The slice has a recorded SIGNOFF PASS (slice sign-off run 7): setup
   +5.25 ps and hold +9.7 ps at sign-off, IR drop 0.312%, DRC (on 52 of 260
   windows) and LVS pass.
-* The top's layout, top run 14, is routed with no DRC violation and has had
-  no ECO round. The sign-off's timing and layout groups on it (top sign-off
-  run 4, not a whole run) read setup -53.8 ps at SS in ``func`` (from
-  ``fab_ready`` into the fabric output registers), hold -11.1 ps in ``func``
-  and -40.3 ps in ``shift`` at FF, 36 pins over the slew limit and 28 clock
-  pins over 60 ps at TT (lockup latches, up to 185 ps). Port skew, IR drop
-  (1.951% against 2.0%), equivalence and the rtl comparison pass. The last
-  whole top run (top sign-off run 3, on top run 12) passed routing, DRC (on
-  312 of 1,560 windows) and LVS.
-* Flat timing across the hierarchy on top run 14 misses setup by 61.5 ps at
+* The top's layout, top run 15, has had one ECO round. Its whole sign-off
+  run (top sign-off run 5) is open, not failed: setup -11.9 ps at SS in
+  ``func`` (from the slices into the egress pair words), hold -10.1 ps at FF
+  in ``func`` and ``shift`` (into the fabric output registers), port skew
+  51.5 ps against 47.15 (ingress registers behind the head clock gate), one
+  clock pin at 60.93 ps against 60, and 3 pins over the slew limit at SS and
+  10 at FF. Routing, DRC, LVS, IR drop (1.951% against 2.0%), equivalence,
+  the rtl comparison and the other checks pass.
+* Flat timing across the hierarchy on top run 15 misses setup by 20.0 ps at
   SS in ``func``; the boundary paths between the slices and the top meet
-  hold by 12.8 ps at SS and 5.4 ps at FF.
+  hold by 33.5 ps at SS and 13.3 ps at FF.
 * Flat static drop: 2.263% at ``u_slice1`` against 2.4% (2.828% at 1.25
-  times, against 3%), with the macros' power taken from the plan.
+  times, against 3%) on top run 14, with the macros' power taken from the
+  plan; it has not been run on top run 15.
 * 40 of 57 internal wide buses do not flip between consecutive words in the
   virus; the per-bus rules are to be settled first (``signoff/pending``).
 * ``make signoff`` and ``make handoff`` have not been run from an empty build.

@@ -440,3 +440,39 @@ it, and the DRC count is the detailed router's. Area is the design area that
      - 0
      - not run
      - 72.18% utilization
+   * - top run 15, ECO round on run 14, route among the old wires (:doc:`top_route`)
+     - ``vwc``
+     - stopped after its detailed route (566 violations from the 6th to the 64th iteration)
+     - -34.7 ps (own extraction, before routing)
+     - -1.5 ns
+     - 900 + 269 buffers placed
+     - not read
+     - 566
+     - not read
+   * - top run 15, the same ECO round, route of every net (:doc:`top_route`)
+     - ``vwc``
+     - final layout and GDS
+     - -28.8 ps (func, SS, own extraction of the final layout)
+     - -1.4 ns
+     - -3.8 ps (func, SS, the same)
+     - 0
+     - 0 after 9 iterations
+     - 72.25% utilization
+   * - top sign-off run 5, whole run on run 15's layout (:doc:`signoff_runs`)
+     - ``vwc``
+     - SIGNOFF OPEN, 26 checks passed
+     - -11.9 ps (func, SS, extracted)
+     - -0.26 ns
+     - -10.1 ps (func and shift, FF)
+     - 0
+     - 0 (routing check)
+     - 72.25% utilization
+   * - top run 16 trial, second ECO round on run 15 (:doc:`top_route`)
+     - ``vwc``
+     - stopped by the kernel for want of memory in its detailed route
+     - -28.8 ps (own extraction, before the edits)
+     - -1.4 ns
+     - 1,376 + 1 buffers placed
+     - not read
+     - 2,709 after the first iteration
+     - not read

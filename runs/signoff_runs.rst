@@ -768,3 +768,105 @@ FLAT_TOP_OUT=build/signoff/vwc.t14 FLAT_RUN=build/flat_t14``: the worst slice is
 (2.828% at 1.25 times, against 3%); the top's maps at 1.25 times, now
 ``runs/vwc_ir_vdd.png`` and ``runs/vwc_ir_vss.png``, read 17.07 and 17.04 mV at
 their worst bins (commit ``e5c027e``).
+
+Top run 5
+---------
+
+``signoff run signoff/vwc.toml -j 13 --record --out build/signoff/vwc``, the
+whole run in one, on top run 15's layout (the first ECO round on top run 14,
+Top clock tree and routing) with slice run 5's GDS and views and slice run
+7's recorded run, on main (commit ``8d218db``), from 07:53 on 2026-12-27,
+beside CI until about 08:30, the own checks below and, from 08:57, a second
+ECO round on four threads, which the kernel stopped for want of memory at
+about 10:15 while this run's routing check ran. It wrote the top's figures
+to ``runs/signoff.csv``. It ended at 10:23 (its routing check, the last,
+took 8,979 s). The verdict was::
+
+   SIGNOFF OPEN vwc (not signed off): 26 passed; open: slack, clocks,
+   electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+No check failed outside the pending list, for the first time in a whole top
+run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top run 3 (run 12's layout, whole run)
+     - top run 5 (run 15's layout, whole run)
+   * - setup, func at SS
+     - -88.6 ps, 844 endpoints, -25.21 ns
+     - -11.9 ps, 73 endpoints, -0.256 ns
+   * - setup, func at TT and FF; shift
+     - pass; pass
+     - pass; pass
+   * - hold, func
+     - passes at TT; -6.9 ps at FF (87)
+     - -3.8 ps at SS (13 endpoints), -5.8 ps at TT (46), -10.1 ps at FF (289)
+   * - hold, shift
+     - -61.3 / -73.4 / -80.2 ps at SS / TT / FF
+     - the same paths as func: -3.8 / -5.8 / -10.1 ps (13, 46 and 289 endpoints)
+   * - port skew of ``clk`` (limit 47.15 ps)
+     - 101.0 ps at SS, 13 registers over
+     - 51.5 ps at SS and TT, 50.3 ps at FF (``beat_addr[56]``), 39 of 1,662 over at SS
+   * - clock-pin slew at TT (limit 60 ps)
+     - 76.96 ps, 1 pin over
+     - 60.93 ps at ``rec_valid[1]/CLK``, 1 of 11,002 pins over
+   * - slew (limit 0.32 ns)
+     - 0 pins over
+     - 3 pins over at SS (``beat_addr[37]/D``, 0.3374 ns), 10 at FF (0.3236 ns)
+   * - static drop, worst rail
+     - 1.95%, 13.67 mV
+     - 1.951% (VDD, 13.7 mV at ``u_slice1``), VSS 1.947%
+   * - power at virus activity
+     - 274.97 mW
+     - 274.9 mW
+   * - DRC, routing, LVS
+     - 0 judged markers (312 of 1,560 windows), pass, pass
+     - pass (258 rules), pass (0 opens, shorts or rule violations of 74,291 nets), pass
+
+Passed: lock, size, design, structure, equivalence, bench (15 of 15),
+coverage, mutants, gate-level simulation (22 of 22), rtl (7 of 7 in
+2,944 s), crossings, placement, macros, grid, routing, power, IR, DRC, LVS,
+corners, parasitics, sdc, constrained, exceptions, levels (on slice run 7's
+report) and goals. Wire length: 779,352 um.
+
+Setup now misses on paths from the slices into the egress pair words
+(``u_slice2/evict_epoch[0]`` to ``u_egress.pair_word[97]``, -11.9 ps) and
+from ``beat_format[0]`` into the pack lanes' mid registers (-9.8 ps); the
+``fab_ready`` paths, which led every earlier run, no longer do, since the
+ECO clocks the fabric output registers two buffers later. Those registers
+now carry the hold misses: every one of the 289 at FF runs from a
+``u_egress.skid_beat`` flop into a fabric output register. The ECO's
+session repaired hold to +10 ps before it routed every net, with no
+parasitics on the nets of the two new clock buffers, so it read their delay
+short. No path between ``pclk`` and ``clk`` and no ``presetn`` path misses
+hold in shift any more: the shift pass with ``presetn`` timed (commit
+``e402c89``) closed them.
+
+Port skew now fails at the late end: 39 port registers sit more than 47.15 ps
+after the mean of the port registers, the latest ``beat_addr[56]`` (51.5
+ps), an ingress register on a leaf of ``u_ingress.u_head_gate``'s tree. That gate's clock net runs about 95 um from
+``delaybuf_24_clk``, which also feeds ``u_pack.u_stage1_gate``; the ECO
+upsized the driver to the largest size, the route of every net laid the
+wire again, and the flow's own session read 99.8 ps of slew at the gate's
+clock pin after it (88.8 ps before). Sign-off's clock-pin count does not
+include the two gates' pins. The one clock pin over 60 ps,
+``rec_valid[1]``, is behind ``clkbuf_leaf_147_clknet_root_east``, which the
+ECO upsized to ``BUFx16f`` and the second round would have taken to
+``BUFx24``. The lockup latches, up to 185 ps on top run 14, no longer appear.
+
+Own checks on this layout (commit ``33cdbda``, on top run 15's final netlist
+and layout): ``make scan-sim-top``: 8 of 8 chains of 4,937 to 4,938 shift
+cycles (899 s of simulation); ``make xsim-top``: 4 of 4; ``make
+check-slvt``: 6.00% at the top, 2.42% for the block; ``make
+check-floorplan``: clean, 72.25% utilization. ``make -k flat-timing
+FLAT_TOP_OUT=build/signoff/vwc FLAT_RUN=build/flat_t15`` (commit
+``2b0a679``), with slice run 5's layout: setup -20.0 ps at SS in func (182 endpoints, all at
+the top; the top's own run read -11.9 ps on the slice's timing view) and
++106.2 ps at FF; hold -3.8 ps at SS and -10.1 ps at FF in func (the same
+paths as the top's own run); in shift, setup +125.7 ps at SS, hold -3.8 ps
+at SS and -10.1 ps at FF; boundary paths meet hold by 33.5 ps (SS) and
+13.3 ps (FF) and miss setup by 20.0 ps at SS in func
+(``u_slice2/evict_epoch[0]_reg`` to ``u_egress.pair_word[97]``, the path that
+leads the top's own run).

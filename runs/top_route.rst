@@ -820,3 +820,26 @@ the ECO's first session upsized, and ``u_pack.u_stage1_gate`` was under
 its own extraction, also follows the new wires, since the repair ran before
 the route. A second round, whose route keeps the wires of untouched nets, is
 meant to mend these (``ECO_ROUND`` in ``flow/eco.tcl``).
+
+Top sign-off run 5 on this layout (Sign-off runs) ended SIGNOFF OPEN: setup
+-11.9 ps at SS, hold -10.1 ps at FF on the fabric output registers, port
+skew 51.5 ps, one clock pin at 60.93 ps and 13 slew pins, with every other
+check passed.
+
+Top run 16: second ECO round (trial)
+------------------------------------
+
+A second round on top run 15's ECO database (``build/vwc_t15/5_3_eco.odb``,
+commit ``33cdbda`` with ``ECO_ROUND=2``, four threads, into
+``build/vwc_t16``, from 08:57 beside top sign-off run 5) read, on its own
+extraction, five clock pins over 50 ps at TT (the worst 99.8 ps at
+``u_ingress.u_head_gate.u_icg``, whose driver ``delaybuf_24_clk`` was
+already the largest buffer) and upsized two drivers; setup -28.84 ps (TNS
+-1.39 ns) with 467 endpoints under the margin; hold -10.12 ps, with 1,233
+endpoints under the 10 ps margin and 1,376 + 1 buffers placed; 30 pins over
+90% of the slew limit before the driver mend. It legalized 1,428 new or
+resized cells and routed the 3,019 nets whose pins had changed among the old
+wires; the detailed route read 2,709 violations after its first iteration
+(the first round's route among the old wires: 4,825). At about 10:15 the
+kernel stopped the session for want of memory (21 GB resident), while the
+sign-off run's routing check ran beside it.

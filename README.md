@@ -25,20 +25,20 @@ ports red, the top's registers by unit.
 
 The design is not signed off. The slice has a recorded SIGNOFF PASS on the
 GDS that the top holds (slice sign-off run 7). The top's last whole recorded
-sign-off run is top run 3, on top run 12's layout: setup missed by 88.6 ps,
-hold by 80.2 ps in shift, port skew and one clock pin's slew failed, the rtl
-check failed in that whole run (it passed alone, and in top run 4), and the
-other checks passed. Top run 14 rebuilt the top from the clock tree with the
-register tree split west and east and setup repair without buffering at
-global route; the detailed router left no violation, and its ECO round was
-stopped (too many hold buffers for the router). The sign-off's timing,
-power, IR and equivalence groups on its routed layout before any ECO (top
-sign-off run 4, not a whole run: routing, DRC and LVS were not run on it):
-setup -53.8 ps at SS in func (TT and FF pass), port skew passes, hold
--11.1 ps in func and -40.3 ps in shift at FF, 36 pins over the slew limit,
-and 28 clock pins over 60 ps (the lockup latches, up to 185 ps). An ECO
-round is meant to repair the hold and slew misses; the lockup latches' clock
-pins need a change at the clock tree.
+sign-off run is top run 5, on top run 15's layout (top run 14 with one ECO
+round, which delays the egress output clock gate, moves the lockup latches
+onto nearby register nets and routes every net again): SIGNOFF OPEN, with setup
+missed by 11.9 ps at SS in func (73 endpoints; top run 3: 88.6 ps, 844),
+hold by 10.1 ps at FF in func and shift (289 endpoints, all into the fabric
+output registers that the ECO clocks later), port skew by 4.4 ps (51.5
+against 47.15 ps, 39 registers late, the latest behind the ingress head
+gate), one clock pin
+0.93 ps over 60 ps, and 3 pins over the slew limit at SS and 10 at FF.
+Every other check passed, routing, DRC, LVS, rtl, equivalence, the bench,
+mutants, IR drop (1.951% against 2.0%) and power (274.9 mW) included. A
+second ECO round, which repairs on the routed extraction and
+keeps the wires of untouched nets, was stopped by the kernel for want of
+memory beside the sign-off run.
 The top's layout was made by the commands of the flow's stages outside
 make, and is not the layout that `make` builds from this commit. Every miss
 stands in `signoff/pending`, with its figure and cause.
@@ -54,31 +54,30 @@ at SS (0.63 V, 100 C).
 |---|---|---|---|
 | setup slack, slice | 0 at sign-off | +5.25 ps, func at SS | `runs/signoff_runs.rst`, slice run 4 (ECO round of commit `85e2fbf`) |
 | hold slack, slice | 0 at SS and FF | +9.7 ps at FF, +25.8 ps at SS, in func and shift | `runs/signoff_runs.rst`, slice run 4 (ECO round of commit `85e2fbf`) |
-| setup and hold, top | 0 at sign-off | top run 14 before any ECO: setup -53.8 ps (func, SS; TT and FF pass), hold -11.1 ps (func, FF), -40.3 ps (shift, FF); top run 12 (whole run): setup -88.6 ps, hold -6.9 ps (func) and -80.2 ps (shift) | `runs/signoff_runs.rst`, top run 4 (timing groups only, commit `84f6a14`) and top run 3 (commit `2976b78`) |
+| setup and hold, top | 0 at sign-off | top run 15 (whole run): setup -11.9 ps (func, SS; TT and FF pass), hold -3.8 / -5.8 / -10.1 ps at SS / TT / FF (func and shift); top run 12: setup -88.6 ps, hold -80.2 ps (shift) | `runs/signoff_runs.rst`, top run 5 (commit `8d218db`) and top run 3 (commit `2976b78`) |
 | setup slack at placement | at least -47 ps | slice +22.4 ps, top -18.1 ps | `runs/pnr_slice_placement.rst` run 4 (commit `5fe71ec`), `runs/pnr_top_placement.rst` run 7 (commit `1d580f2`) |
-| clock-pin slew | at most 60 ps at TT | slice 45.9 ps; top run 14 185.06 ps, 28 pins over (lockup latches), port skew passes; top run 12: 76.96 ps, 1 pin over, port skew 101.0 ps | `runs/signoff_runs.rst`, slice run 4, top runs 4 and 3 |
-| slew | at most 0.32 ns | slice 0 pins over (worst 0.2881 ns); top run 14 before any ECO 36 pins over at SS (worst 0.4001 ns); top run 12 0 pins over | `runs/signoff_runs.rst`, slice run 4, top runs 4 and 3 |
+| clock-pin slew | at most 60 ps at TT | slice 45.9 ps; top run 15 60.93 ps at `rec_valid[1]`, 1 pin over, port skew 51.5 ps against 47.15; top run 14 185.06 ps (28 pins over, lockup latches) | `runs/signoff_runs.rst`, slice run 4, top runs 5 and 4 |
+| slew | at most 0.32 ns | slice 0 pins over (worst 0.2881 ns); top run 15 3 pins over at SS (worst 0.3374 ns), 10 at FF (0.3236 ns); top run 14 before any ECO 36 pins over | `runs/signoff_runs.rst`, slice run 4, top runs 5 and 4 |
 | FP16 records per 1,000 cycles | at least 4000 | 4000.0 | testbench `+test=virus`, CI on commit `29c809d`; sign-off runs slice 4 and top 1 (commit `9744e48`) |
 | lines per 1,000 cycles | at least 500 | 500.1 | testbench `+test=virus`, CI on commit `29c809d`; sign-off runs slice 4 and top 1 (commit `9744e48`) |
 | line latency | at most 14 cycles | 13 | testbench `+test=latency`, CI on commit `29c809d` |
 | testbench | every run passes | 11 of 11 at both levels, from zero, all ones and random starts; top bench 15 of 15 on the APB change | `make check`, function steps, CI on commit `c568666`; random starts on commit `1ff56e2` (review table, P11); `signoff --only design,bench,coverage` on commit `072ca10` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `make check`, coverage steps, CI on commit `29c809d`; sign-off runs slice 4 and top 1 (commit `9744e48`) |
 | mutants | 26 of 30, 14 of 20 in control | top pass (two survivors), slice 28 and 16 (pass) | `signoff --only mutants` on commit `072ca10`; sign-off run slice 4 (commit `9744e48`) |
-| SLVT share | at most 35% | slice 0.81%, top 5.99%, block 2.40% | `make check-slvt` of commit `84f6a14` on slice run 5's and top run 14's layouts |
+| SLVT share | at most 35% | slice 0.81%, top 6.00%, block 2.42% | `make check-slvt` of commit `33cdbda` on slice run 5's and top run 15's layouts |
 | slice outline | 54% utilization, aspect 1.5 to 2 | 191.7 x 120.69 um, 54.0% at the floorplan, 57.48% routed, aspect 1.59 | `make check-floorplan` of commit `85e2fbf` on slice run 4's layout |
-| top outline | channels at most 12 um | 510.4 x 298.6 um, channels 11.772 um, 72.18% utilization | `make check-floorplan` of commit `84f6a14` on top run 14's layout |
-| scan | eight chains a level, shift through every chain | slice 891 to 892 flops a chain, top 4,937 to 4,938 shift cycles (through the slices), flushed on the final netlists | `make scan-sim-slice` on slice run 5's netlist (the same as run 4's), `make scan-sim-top` of commit `84f6a14` on top run 14's |
-| IR drop at virus power | 0.4% slice, 2.0% top, 2.4% flat | slice 0.312% at 46.48 mW; top 1.951% (13.7 mV) at 274.57 mW; flat 2.263% at `u_slice1` (estimates: macro power from the plan) | `runs/signoff_runs.rst`, slice runs 4 to 7, top run 4 (run 14's layout); `make flat-ir` of commit `e5c027e` on top run 14 |
+| top outline | channels at most 12 um | 510.4 x 298.6 um, channels 11.772 um, 72.25% utilization | `make check-floorplan` of commit `33cdbda` on top run 15's layout |
+| scan | eight chains a level, shift through every chain | slice 891 to 892 flops a chain, top 4,937 to 4,938 shift cycles (through the slices), flushed on the final netlists | `make scan-sim-slice` on slice run 5's netlist (the same as run 4's), `make scan-sim-top` of commit `33cdbda` on top run 15's |
+| IR drop at virus power | 0.4% slice, 2.0% top, 2.4% flat | slice 0.312% at 46.48 mW; top 1.951% (13.7 mV) at 274.9 mW; flat 2.263% at `u_slice1` on top run 14 (estimates: macro power from the plan) | `runs/signoff_runs.rst`, slice runs 4 to 7, top run 5 (run 15's layout); `make flat-ir` of commit `e5c027e` on top run 14 |
 
 Closed: the specification and interface manual, the protocol models, the
 RTL at full size and frozen, the testbench with coverage, the constraints,
 scan stitching, the slice to GDS with a recorded SIGNOFF PASS, the top's
-routing, DRC, LVS and IR drop (on run 12's layout, whole run), the top's port
-skew (run 14), and CI. Open: the top's setup and hold, an ECO round on top
-run 14, the lockup latches' clock-pin slew, slew before that ECO, flat
-timing, and the virus transitions on 40 internal buses, which
-`signoff/pending` lists. No whole recorded top run has been made on run 14's
-layout, and no `make signoff` from an empty build has run.
+routing, DRC, LVS and IR drop (top run 15, whole run), the lockup latches'
+clock-pin slew, and CI. Open: the top's setup, hold, port skew, one clock
+pin's slew and 13 slew pins, flat timing, and the virus transitions on 40
+internal buses, which `signoff/pending` lists. No `make signoff` from an
+empty build has run.
 
 ## Building and testing
 
