@@ -869,4 +869,11 @@ paths as the top's own run); in shift, setup +125.7 ps at SS, hold -3.8 ps
 at SS and -10.1 ps at FF; boundary paths meet hold by 33.5 ps (SS) and
 13.3 ps (FF) and miss setup by 20.0 ps at SS in func
 (``u_slice2/evict_epoch[0]_reg`` to ``u_egress.pair_word[97]``, the path that
-leads the top's own run).
+leads the top's own run). ``make flat-ir flat-ir-maps
+FLAT_TOP_OUT=build/signoff/vwc FLAT_RUN=build/flat_t15`` (commit ``c569d4c``):
+the worst slice is ``u_slice1``, 13.658 mV at its pins plus 2.181 mV inside,
+2.263% against 2.4% (2.828% at 1.25 times, against 3%); the top's maps at
+1.25 times, now ``runs/vwc_ir_vdd.png`` and ``runs/vwc_ir_vss.png``, read
+17.07 and 17.04 mV at their worst bins. The top's LEF and Liberty views were
+written from this layout by the commands of ``mk/pnr_handoff.mk``, one
+session a corner.

@@ -68,7 +68,7 @@ at SS (0.63 V, 100 C).
 | slice outline | 54% utilization, aspect 1.5 to 2 | 191.7 x 120.69 um, 54.0% at the floorplan, 57.48% routed, aspect 1.59 | `make check-floorplan` of commit `85e2fbf` on slice run 4's layout |
 | top outline | channels at most 12 um | 510.4 x 298.6 um, channels 11.772 um, 72.25% utilization | `make check-floorplan` of commit `33cdbda` on top run 15's layout |
 | scan | eight chains a level, shift through every chain | slice 891 to 892 flops a chain, top 4,937 to 4,938 shift cycles (through the slices), flushed on the final netlists | `make scan-sim-slice` on slice run 5's netlist (the same as run 4's), `make scan-sim-top` of commit `33cdbda` on top run 15's |
-| IR drop at virus power | 0.4% slice, 2.0% top, 2.4% flat | slice 0.312% at 46.48 mW; top 1.951% (13.7 mV) at 274.9 mW; flat 2.263% at `u_slice1` on top run 14 (estimates: macro power from the plan) | `runs/signoff_runs.rst`, slice runs 4 to 7, top run 5 (run 15's layout); `make flat-ir` of commit `e5c027e` on top run 14 |
+| IR drop at virus power | 0.4% slice, 2.0% top, 2.4% flat | slice 0.312% at 46.48 mW; top 1.951% (13.7 mV) at 274.9 mW; flat 2.263% at `u_slice1` (estimates: macro power from the plan) | `runs/signoff_runs.rst`, slice runs 4 to 7, top run 5 (run 15's layout); `make flat-ir` of commit `c569d4c` on top run 15 |
 
 Closed: the specification and interface manual, the protocol models, the
 RTL at full size and frozen, the testbench with coverage, the constraints,
