@@ -778,7 +778,7 @@ Top clock tree and routing) with slice run 5's GDS and views and slice run
 7's recorded run, on main (commit ``8d218db``), from 07:53 on 2026-12-27,
 beside CI until about 08:30, the own checks below and, from 08:57, a second
 ECO round on four threads, which the kernel stopped for want of memory at
-about 10:15 while this run's routing check ran. It wrote the top's figures
+about 10:08 while this run's routing check ran. It wrote the top's figures
 to ``runs/signoff.csv``. It ended at 10:23 (its routing check, the last,
 took 8,979 s). The verdict was::
 
@@ -805,7 +805,7 @@ run.
      - -3.8 ps at SS (13 endpoints), -5.8 ps at TT (46), -10.1 ps at FF (289)
    * - hold, shift
      - -61.3 / -73.4 / -80.2 ps at SS / TT / FF
-     - the same paths as func: -3.8 / -5.8 / -10.1 ps (13, 46 and 289 endpoints)
+     - the same worst paths as func: -3.8 / -5.8 / -10.1 ps (13, 46 and 289 endpoints)
    * - port skew of ``clk`` (limit 47.15 ps)
      - 101.0 ps at SS, 13 registers over
      - 51.5 ps at SS and TT, 50.3 ps at FF (``beat_addr[56]``), 39 of 1,662 over at SS
@@ -836,19 +836,21 @@ Setup now misses on paths from the slices into the egress pair words
 from ``beat_format[0]`` into the pack lanes' mid registers (-9.8 ps); the
 ``fab_ready`` paths, which led every earlier run, no longer do, since the
 ECO clocks the fabric output registers two buffers later. Those registers
-now carry the hold misses: every one of the 289 at FF runs from a
-``u_egress.skid_beat`` flop into a fabric output register. The ECO's
-session repaired hold to +10 ps before it routed every net, with no
-parasitics on the nets of the two new clock buffers, so it read their delay
-short. No path between ``pclk`` and ``clk`` and no ``presetn`` path misses
+now carry the worst hold misses: the five paths that each report lists, at
+every corner, run from ``u_egress.skid_beat`` flops into fabric output
+registers. The ECO's session repaired hold to +10 ps on its own extraction
+before it routed every net again, and the nets of the two new clock buffers
+had no parasitics in that session; which of the two left these paths short
+was not separated. No path between ``pclk`` and ``clk`` and no ``presetn`` path misses
 hold in shift any more: the shift pass with ``presetn`` timed (commit
 ``e402c89``) closed them.
 
 Port skew now fails at the late end: 39 port registers sit more than 47.15 ps
 after the mean of the port registers, the latest ``beat_addr[56]`` (51.5
-ps), an ingress register on a leaf of ``u_ingress.u_head_gate``'s tree. That gate's clock net runs about 95 um from
-``delaybuf_24_clk``, which also feeds ``u_pack.u_stage1_gate``; the ECO
-upsized the driver to the largest size, the route of every net laid the
+ps), an ingress register on a leaf of ``u_ingress.u_head_gate``'s tree.
+That gate's clock net runs about 95 um from ``delaybuf_24_clk``, which also
+feeds ``u_pack.u_stage1_gate``; the ECO upsized the driver to the largest
+size that its first session chooses, the route of every net laid the
 wire again, and the flow's own session read 99.8 ps of slew at the gate's
 clock pin after it (88.8 ps before). Sign-off's clock-pin count does not
 include the two gates' pins. The one clock pin over 60 ps,
@@ -862,8 +864,8 @@ cycles (899 s of simulation); ``make xsim-top``: 4 of 4; ``make
 check-slvt``: 6.00% at the top, 2.42% for the block; ``make
 check-floorplan``: clean, 72.25% utilization. ``make -k flat-timing
 FLAT_TOP_OUT=build/signoff/vwc FLAT_RUN=build/flat_t15`` (commit
-``2b0a679``), with slice run 5's layout: setup -20.0 ps at SS in func (182 endpoints, all at
-the top; the top's own run read -11.9 ps on the slice's timing view) and
+``2b0a679``), with slice run 5's layout: setup -20.0 ps at SS in func (182
+endpoints, all at the top; the top's own run read -11.9 ps on the slice's timing view) and
 +106.2 ps at FF; hold -3.8 ps at SS and -10.1 ps at FF in func (the same
 paths as the top's own run); in shift, setup +125.7 ps at SS, hold -3.8 ps
 at SS and -10.1 ps at FF; boundary paths meet hold by 33.5 ps (SS) and

@@ -740,17 +740,18 @@ Top run 15 is one ECO round on top run 14's routed database
 the ECO stage run outside make with the top's level settings, on 2026-12-27.
 
 The first session (``flow/eco_clock.tcl`` of commit ``ea869b1``, ten threads,
-05:14 to 05:18) read 32 clock pins over its 50 ps target at TT, the worst
+ending at 05:18) read 32 clock pins over its 50 ps target at TT, the worst
 185.1 ps at ``scan_lockup_4_3``, and listed four clock drivers to upsize and
 26 lockup latches to move. Two earlier sessions of the same day, which
-searched the free-running register tree only, found no net within 60 um for
-the seven latches at about (108, 124) um. With gated register nets allowed,
+searched the free-running register tree only, left eight latches (with a
+reach of 40 um) and then seven (with 60 um and two latches a net) without a
+net, all at about (108, 124) um. With gated register nets allowed,
 every latch found a net, the farthest 40 um from its new driver (before:
 about 92 um, one 136 um), 16 of them on gated nets of the ingress, the egress
 and the steering queues.
 
-The second session (``flow/eco.tcl``, 14 threads in its detailed route) made
-the edits below, the same in both attempts:
+The second session (``flow/eco.tcl``, 12 threads in the first attempt and 14
+in the second) made the edits below, the same in both attempts:
 
 - two ``BUFx12_ASAP7_75t_L`` in front of ``u_egress.u_out_gate.u_icg/CLK``
   (``ECO_CLOCK_DELAY``). On the session's own extraction, setup went from
@@ -759,8 +760,8 @@ the edits below, the same in both attempts:
 - setup repair by Vt swaps, sizing and pin swaps: -34.75 ps, 222 endpoints,
   still led by ``fab_ready`` into ``fab_addr[29]_reg``;
 - hold at the default 10 ps margin: 826 endpoints, 900 buffers (worst before,
-  -29.7 ps into ``fab_data[168]_reg/SI`` from ``u_egress.skid_beat[168]``,
-  which the delayed clock made later); the shift pass: 89 endpoints, 269
+  -29.7 ps into ``fab_data[168]_reg/SI``, a register that the delayed clock
+  made later); the shift pass: 89 endpoints, 269
   buffers (worst -40.3 ps into ``u_cfg_sync.u_status_acknowledge_sync.stage1``);
 - 110 drivers upsized for slew, 1,351 new or resized cells legalized.
 
@@ -813,10 +814,10 @@ matched top sign-off run 4's clock-pin slew and slew to 0.01 ps):
 The port-register figures are the session's own, from late arrivals with the
 derate: on top run 14 sign-off read 45.3 ps where the session read 48.6 ps.
 No lockup latch reads over 49.1 ps (``scan_lockup_5_1``, which was not moved). The
-two clock gates over the limit sit on nets that the route of every net laid
-again: ``u_ingress.u_head_gate`` read 88.8 ps before the ECO, whose driver
-the ECO's first session upsized, and ``u_pack.u_stage1_gate`` was under
-50 ps. The hold miss at SS, where the ECO had left every path at +10 ps on
+two clock gates over the limit hang on one net, ``delaynet_24_clk``, about
+95 um from its driver, which the route of every net laid again:
+``u_ingress.u_head_gate`` read 88.8 ps before the ECO, whose driver the
+ECO's first session upsized, and ``u_pack.u_stage1_gate`` was under 50 ps. The hold miss at SS, where the ECO had left every path at +10 ps on
 its own extraction, also follows the new wires, since the repair ran before
 the route. A second round, whose route keeps the wires of untouched nets, is
 meant to mend these (``ECO_ROUND`` in ``flow/eco.tcl``).
@@ -838,8 +839,8 @@ already the largest buffer) and upsized two drivers; setup -28.84 ps (TNS
 -1.39 ns) with 467 endpoints under the margin; hold -10.12 ps, with 1,233
 endpoints under the 10 ps margin and 1,376 + 1 buffers placed; 30 pins over
 90% of the slew limit before the driver mend. It legalized 1,428 new or
-resized cells and routed the 3,019 nets whose pins had changed among the old
-wires; the detailed route read 2,709 violations after its first iteration
-(the first round's route among the old wires: 4,825). At about 10:15 the
+resized cells and began to route the 3,019 nets whose pins had changed among
+the old wires; the detailed route read 2,709 violations after its first iteration
+(the first round's route among the old wires: 4,825). At about 10:08 the
 kernel stopped the session for want of memory (21 GB resident), while the
 sign-off run's routing check ran beside it.

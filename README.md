@@ -29,8 +29,8 @@ sign-off run is top run 5, on top run 15's layout (top run 14 with one ECO
 round, which delays the egress output clock gate, moves the lockup latches
 onto nearby register nets and routes every net again): SIGNOFF OPEN, with setup
 missed by 11.9 ps at SS in func (73 endpoints; top run 3: 88.6 ps, 844),
-hold by 10.1 ps at FF in func and shift (289 endpoints, all into the fabric
-output registers that the ECO clocks later), port skew by 4.4 ps (51.5
+hold by 10.1 ps at FF in func and shift (289 endpoints, the worst into the
+fabric output registers that the ECO clocks later), port skew by 4.4 ps (51.5
 against 47.15 ps, 39 registers late, the latest behind the ingress head
 gate), one clock pin
 0.93 ps over 60 ps, and 3 pins over the slew limit at SS and 10 at FF.
