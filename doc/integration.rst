@@ -21,8 +21,8 @@ Outline, layers and supply
    * - item
      - value
    * - outline
-     - 520.614 x 310.500 um (0.162 mm2), a rectangle, in the top floorplan
-       with slices of 8 merge entries
+     - 510.408 x 298.620 um (0.152 mm2), a rectangle, with slices of
+       191.700 x 120.690 um (top run 15)
    * - signal layers
      - M1 to M7
    * - power layers
