@@ -288,8 +288,9 @@ runs and Top clock tree and routing give each figure's run):
 * The top's layout, top run 15, has had one ECO round. Its whole sign-off
   run (top sign-off run 5) is open, not failed: setup -11.9 ps at SS in
   ``func`` (from the slices into the egress pair words), hold -10.1 ps at FF
-  in ``func`` and ``shift`` (into the fabric output registers), port skew
-  51.5 ps against 47.15 (ingress registers behind the head clock gate), one
+  in ``func`` and ``shift`` (the worst paths into the fabric output
+  registers), port skew 51.5 ps against 47.15 (the latest register an
+  ingress register behind the head clock gate), one
   clock pin at 60.93 ps against 60, and 3 pins over the slew limit at SS and
   10 at FF. Routing, DRC, LVS, IR drop (1.951% against 2.0%), equivalence,
   the rtl comparison and the other checks pass.
