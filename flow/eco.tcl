@@ -12,12 +12,18 @@ read_db $::env(INPUT)
 set block [ord::get_db_block]
 read_kit_corners
 rename_net_named_instances $block
-read_flow_constraints
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
+# The parasitics come before the constraints: the constraints time the ports from the
+# register whose clock arrives nearest the mean, and choose it when they are read. Read
+# before the parasitics, they chose on pin loads alone. In top run 17 that chose
+# u_egress.pair_word[273], 41 ps ahead of the mean at FF on the extraction (sign-off chose
+# a register at the mean), and the next round read a hold miss of 39.4 ps from fab_ready
+# into the fabric output registers that only the early reference made.
 read_spef -corner ss $::env(SPEF)
 read_spef -corner ff $::env(SPEF)
+read_flow_constraints
 
 proc report_state {label} {
   utl::info FLW 710 "timing $label"
@@ -109,6 +115,109 @@ if {[info exists ::env(ECO_CLOCK_DELAY)]} {
     }
   }
   utl::info FLW 728 "[expr {max(0, $stages - $placed)}] buffers of $master added in front of $pin_name, $stages in all"
+}
+
+# clock buffer clones (ECO_CLOCK_CLONE, set by a level: driver:load,load,...:cell, and more
+# of them separated by '+')
+# A tree buffer that feeds some of its loads over a long wire gives those loads a slow edge
+# and a late arrival. A clone of the buffer, placed among the far loads and fed from the net
+# that feeds the buffer, takes them over: the wire to them then carries one load instead of
+# several. A load is named by its instance, a buffer or a register; its pin on the driver's
+# net moves. A later round leaves a clone that an earlier one placed. The names are those of
+# one tree: where the driver or a load is missing, or the loads hang elsewhere, the clone is
+# left out with a warning, since another tree needs its own list.
+proc clock_input {inst net} {
+  set named NULL
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[$iterm getNet] eq $net} {
+      return $iterm
+    }
+    if {[[$iterm getMTerm] getName] in {A CLK}} {
+      set named $iterm
+    }
+  }
+  return $named
+}
+if {[info exists ::env(ECO_CLOCK_CLONE)]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set cloned 0
+  foreach spec [split $::env(ECO_CLOCK_CLONE) +] {
+    lassign [split [string trim $spec] :] driver_name load_names master
+    if {[llength [get_lib_cells -quiet */$master]] == 0} {
+      utl::error FLW 729 "clock clone: cell $master not found"
+    }
+    set driver [$block findInst $driver_name]
+    if {$driver eq "NULL"} {
+      utl::warn FLW 730 "clock clone: driver $driver_name not found, clone left out"
+      continue
+    }
+    set parent [[$driver findITerm A] getNet]
+    set own_net [[$driver findITerm Y] getNet]
+    set inputs {}
+    set xs 0.0
+    set ys 0.0
+    foreach load_name [split $load_names ,] {
+      # the database keeps a bus index's brackets escaped
+      set load [$block findInst $load_name]
+      if {$load eq "NULL"} {
+        set load [$block findInst [string map {[ \\[ ] \\]} $load_name]]
+      }
+      if {$load eq "NULL" || [set input [clock_input $load $own_net]] eq "NULL"} {
+        break
+      }
+      lappend inputs $input
+      lassign [$load getLocation] x y
+      set xs [expr {$xs + $x}]
+      set ys [expr {$ys + $y}]
+    }
+    if {[llength $inputs] != [llength [split $load_names ,]]} {
+      utl::warn FLW 730 "clock clone: a load of $driver_name or its clock pin not found, clone left out"
+      continue
+    }
+    set feeding [lsort -unique [lmap input $inputs {[$input getNet] getName}]]
+    set own [$own_net getName]
+    if {$feeding ne [list $own]} {
+      # an earlier round moved them, or the tree is not the one that the level names
+      set drivers [lsort -unique [lmap input $inputs {[[[$input getNet] getFirstOutput] getInst] getName}]]
+      if {[llength $drivers] == 1 && [string match eco_clone_* [lindex $drivers 0]]} {
+        utl::info FLW 731 "clock clone: the loads of $driver_name already hang on [lindex $drivers 0]"
+        continue
+      }
+      utl::warn FLW 732 "clock clone: the loads named for $driver_name hang on $feeding, not on $own; clone left out"
+      continue
+    }
+    set n [llength $inputs]
+    set location [list [expr {$xs / $n / $dbu}] [expr {$ys / $n / $dbu}]]
+    set pins {}
+    foreach input $inputs {
+      # a register named with a bus index matches with its brackets escaped
+      set name "[[$input getInst] getName]/[[$input getMTerm] getName]"
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] != 1} {
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      }
+      if {[llength $pin] != 1} {
+        utl::error FLW 735 "clock clone: pin $name not found once"
+      }
+      lappend pins $pin
+    }
+    insert_buffer -buffer_cell $master -load_pins $pins -location $location \
+      -buffer_name eco_clone_[incr cloned] -net_name eco_clone_$cloned
+    # insert_buffer may append a number to the names: the new buffer is the loads' driver
+    set clone [[[lindex $inputs 0] getNet] getFirstOutput]
+    set clone_inst [$clone getInst]
+    if {![string match eco_clone_* [$clone_inst getName]]} {
+      utl::error FLW 733 "clock clone: the buffer in front of $load_names is [$clone_inst getName]"
+    }
+    [$clone getNet] setSigType CLOCK
+    set input [$clone_inst findITerm A]
+    $input disconnect
+    $input connect $parent
+    utl::info FLW 734 "clock clone: [$clone_inst getName] ($master) at $location, fed from [$parent getName], takes $n loads of $driver_name"
+  }
 }
 
 # slew and capacitance with a margin for the difference between extractions, then timing

@@ -206,9 +206,24 @@ LEVEL_VIEWS_vwc := $(SLICE_LEF) $(PNR_SLICE)/vwc_slice_ss.lib $(PNR_SLICE)/vwc_s
 # spare (top run 14, top sign-off run 4). Its first ECO round routes every net again from
 # the global routes, since the route among the old wires stalled at 566 violations (top
 # run 15).
+# The ECO clones two buffers of the ingress head gate's tree, clkbuf_3_4_0 and clkbuf_3_5_0,
+# for their leaf buffers east of x = 140 um: fed over 55 to 92 um of wire, those leaves saw
+# up to 136 ps of slew at SS, and their 39 port registers were clocked up to 51.5 ps after
+# the reference register, against 47.15 (top sign-off run 5 on top run 15). The names are
+# those of top run 14's tree; a tree without them keeps its buffers, with a warning.
+# rec_valid[1] gets a clone of its leaf buffer: 96 um from it, its clock pin read 60.93 ps
+# at TT against 60 (top sign-off run 5), and 60.0 ps once the buffer was the largest.
+HEAD_TREE := u_ingress.head_clk
+pnr_comma := ,
+pnr_empty :=
+pnr_space := $(pnr_empty) $(pnr_empty)
+head_leaves = $(subst $(pnr_space),$(pnr_comma),$(foreach leaf,$(1),clkbuf_leaf_$(leaf)_$(HEAD_TREE)))
+HEAD_CLONE_1 := clkbuf_3_4_0_$(HEAD_TREE):$(call head_leaves,58 57 55 52):BUFx12_ASAP7_75t_L
+HEAD_CLONE_2 := clkbuf_3_5_0_$(HEAD_TREE):$(call head_leaves,60 59 56 54 53 51):BUFx12_ASAP7_75t_L
+RECORD_CLONE := clkbuf_leaf_147_clknet_root_east:rec_valid[1]:BUFx12_ASAP7_75t_L
 LEVEL_TUNING_vwc := HOLD_ROUTED_MARGIN_PS=8 MACRO_CLOCK_LEAD_PS=30 CLOCK_SPLIT_X_UM=230 \
   GRT_SETUP_SIZING_ONLY=1 ECO_CLOCK_DELAY=u_egress.u_out_gate.u_icg/CLK:2:BUFx12_ASAP7_75t_L \
-  ECO_ROUTE_ALL=1
+  ECO_ROUTE_ALL=1 ECO_CLOCK_CLONE=$(HEAD_CLONE_1)+$(HEAD_CLONE_2)+$(RECORD_CLONE)
 LEVEL_ENV_vwc = $(TOP_BLOCK) SLICE_CHAINS=$(PNR_SLICE)/reports/chains.tsv \
   BLOCK_LATENCY_PS=$$(cat $(PNR_SLICE)/reports/clock_latency.txt) $(LEVEL_TUNING_vwc)
 level_env = LEVEL=$(1) SDC=$(LEVEL_SDC_$(1)) TOP_LAYER=$(LEVEL_LAYER_$(1)) REPORTS=$(BUILD)/$(1)/reports $(LEVEL_ENV_$(1))
@@ -257,12 +272,18 @@ $(BUILD)/%/5_2_route.odb: $(BUILD)/%/5_2_route.hash
 # extracted parasitics, with only the changed nets routed again. A level that the ECO is not
 # enabled for passes its routed database on unchanged. Each round extracts the layout that
 # the round before left. Slice run 3 had one round, which met setup on its own extraction by
-# 0.46 ps and left 12 slew pins (runs, slice run 3). The top has one round, since its
-# detailed route passes over the whole die again (runs, top ECO).
+# 0.46 ps and left 12 slew pins (runs, slice run 3). The top has three rounds: the first
+# routes every net again, and its hold drifted from +10 ps on its own extraction to
+# -10.1 ps at FF (top run 15, top sign-off run 5); the second repairs on the routed
+# extraction, 1,377 hold buffers whose route among the old wires converged (top run 17);
+# the third placed the clock clones on that layout (top run 19). Here the clones are named
+# from the first round on, and each round places those that are missing, so make places
+# them in the first round, where top run 19 had them in the third: make has not been run
+# through these rounds.
 ECO_vwc_slice := yes
 ECO_vwc := yes
 ECO_ROUNDS_vwc_slice := 2
-ECO_ROUNDS_vwc := 1
+ECO_ROUNDS_vwc := 3
 
 $(BUILD)/%/5_3_eco.hash: $(BUILD)/%/5_2_route.odb pnr-inputs
 	$(call pnr_stamp,$< $(LEVEL_VIEWS_$*) $(LEVEL_SDC_$*) $(ECO_SCRIPTS) $(PNR_SETUP),$(PNR_VT) $(LEVEL_LAYER_$*) $(LEVEL_TUNING_$*) eco=$(ECO_$*) rounds=$(ECO_ROUNDS_$*))
