@@ -844,3 +844,63 @@ the old wires; the detailed route read 2,709 violations after its first iteratio
 (the first round's route among the old wires: 4,825). At about 10:08 the
 kernel stopped the session for want of memory (21 GB resident), while the
 sign-off run's routing check ran beside it.
+
+Top run 17: second ECO round on top run 15
+------------------------------------------
+
+Top run 17 is the second round of top run 16 again, with the machine to itself
+but for a slice run of two threads: ``flow/eco_clock.tcl`` and
+``flow/eco.tcl`` of commit ``c88f888`` with ``ECO_ROUND=2`` on
+``build/vwc_t15/5_3_eco.odb``, 13 threads, into ``build/vwc_t17``, from 11:27
+on 2026-12-27, by the same scratch chain as top run 15.
+
+- The first session read the same five clock pins over 50 ps at TT and
+  upsized ``clkbuf_leaf_147_clknet_root_east`` and ``clkbuf_leaf_4_clk`` to
+  ``BUFx24_ASAP7_75t_L``.
+- On its own extraction before the edits: setup -28.84 ps, hold -10.12 ps.
+  Setup repair by sizing and pin swaps ended at -28.00 ps (29 resized, 136
+  pin swaps, 119 endpoints left under the margin, led by ``fab_ready`` into
+  ``fab_addr[29]_reg``); hold at the 10 ps margin: 1,233 endpoints, 1,376 +
+  1 buffers; 31 drivers upsized for slew; 1,428 cells legalized.
+- The route among the old wires of the 3,019 changed nets read 2,709, 518,
+  490 and 10 violations after its first four iterations and 0 after the
+  fifth (33 minutes, 781,578 um of wire, 744,852 vias).
+- Fill, DEF, netlist, SPEF and GDS followed (12:08 to 12:10).
+
+Read on its final extraction by the flow's own sessions, with the parasitics
+read before the constraints (see below): hold -2.15 ps at FF in ``func``, one
+endpoint (``fab_ready`` into ``fab_data[56]_reg``), +3.80 ps at SS; setup
+-21.16 ps at SS, ``fab_ready`` into ``fab_addr[17]_reg``; no pin over the slew
+limit at SS or FF; at TT three clock pins over 60 ps: the two clock gates on
+``delaynet_24_clk`` (99.7 and 96.2 ps) and ``rec_valid[1]`` at 60.03 ps, whose
+driver was now the largest buffer. The latest port register was still
+``beat_addr[56]``, 45.9 ps after the mean of the port registers. No sign-off
+run was made on this layout.
+
+Port reference chosen before the parasitics
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The constraints time the ports from the register whose clock arrives nearest
+the mean, and choose it when they are read. ``flow/eco.tcl`` read them before
+the extraction, so the choice was made on pin loads alone. Read that way, the
+flow's session at FF on top run 17 chose ``u_egress.pair_word[273]`` (early
+arrival 254.4 ps; mean of the registers 312.9 ps) and read hold -39.40 ps from
+``fab_ready`` into ``fab_data[56]_reg``, with 1,050 endpoints under zero. The
+same session with the parasitics read first chose
+``u_ingress.skid_beat[271]`` (early arrival 291.7 ps) and read -2.15 ps on the
+same path, one endpoint under zero. On top run 15 the early order had chosen
+``u_egress.pair_word[35]`` at FF (early arrival 297.0 ps), near the mean, by
+chance. Top sign-off run 5 chose ``scan_lockup_4_1`` at FF, 310.9 ps. The
+flow's readings of top run 15 in this record (setup -28.8 ps, hold -3.8 ps)
+were made in the early order; they are not repeated in the later one.
+``flow/eco.tcl`` now reads the parasitics first.
+
+Top run 18: third ECO round (stopped)
+-------------------------------------
+
+A third round on top run 17 with ``ECO_CLOCK_CLONE`` for the ingress head
+gate's tree (below), from 12:13, read the constraints in the early order. It
+read hold -39.40 ps and 1,464 endpoints under the margin, placed two hold
+buffers, resized 319 cells for hold on the ``fab_ready`` paths into the
+fabric output registers, and was stopped at 12:30 in its detailed route once
+the cause above was found (``build/vwc_t18_stopped``).
