@@ -476,3 +476,39 @@ it, and the DRC count is the detailed router's. Area is the design area that
      - not read
      - 2,709 after the first iteration
      - not read
+   * - top run 17, second ECO round on run 15, route among the old wires (:doc:`top_route`)
+     - ``vwc``
+     - final layout and GDS
+     - -21.2 ps (func, SS, own extraction of the final layout)
+     - not read
+     - -2.2 ps (func, FF, the same), 1 endpoint
+     - 0
+     - 0 after 5 iterations
+     - not read
+   * - top run 18, third ECO round on run 17 (:doc:`top_route`)
+     - ``vwc``
+     - stopped in its detailed route: its port reference was chosen before the parasitics
+     - not read
+     - not read
+     - -39.4 ps (own extraction, early reference), 2 buffers placed
+     - not read
+     - not read
+     - not read
+   * - top run 19, third ECO round on run 17, clock clones (:doc:`top_route`)
+     - ``vwc``
+     - final layout and GDS
+     - -28.1 ps (func, SS, own extraction of the final layout)
+     - -0.69 ns
+     - -1.6 ps (func, FF, the same), 1 endpoint
+     - 0
+     - 0 after 5 iterations
+     - 72.32% utilization
+   * - top sign-off run 6, whole run on run 19's layout (:doc:`signoff_runs`)
+     - ``vwc``
+     - SIGNOFF OPEN, 28 checks passed
+     - -28.1 ps (func, SS, extracted)
+     - -0.69 ns
+     - -1.6 ps (func and shift, FF), 1 endpoint
+     - 0
+     - 0 (routing check)
+     - 72.32% utilization

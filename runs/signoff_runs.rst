@@ -879,3 +879,103 @@ the worst slice is ``u_slice1``, 13.658 mV at its pins plus 2.181 mV inside,
 17.07 and 17.04 mV at their worst bins. The top's LEF and Liberty views were
 written from this layout by the commands of ``mk/pnr_handoff.mk``, one
 session a corner.
+
+Top run 6
+---------
+
+``signoff run signoff/vwc.toml -j 13 --record``, the whole run in one, into
+``build/signoff/vwc``, on top run 19's layout (three ECO rounds on top run
+14: top runs 15, 17 and 19, Top clock tree and routing) with slice run 5's
+GDS and views and slice run 7's recorded run, on main (commit ``fcdd871``),
+from 13:27 on 2026-12-27, beside CI until about 14:10 and the own checks
+below. Its pending rows were set before it from the flow's own reading of
+the layout. It wrote the top's figures to ``runs/signoff.csv``. It ended
+at 15:12 (its routing check, the last, took 6,326 s). The verdict
+was::
+
+   SIGNOFF OPEN vwc (not signed off): 28 passed; open: slack; not
+   applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top run 5 (run 15's layout)
+     - top run 6 (run 19's layout)
+   * - setup, func at SS
+     - -11.9 ps, 73 endpoints, -0.256 ns
+     - -28.1 ps, 137 endpoints, -0.692 ns
+   * - setup, func at TT and FF; shift
+     - pass; pass
+     - +61.7 and +99.4 ps; pass
+   * - hold, func
+     - -3.8 ps at SS (13 endpoints), -5.8 ps at TT (46), -10.1 ps at FF (289)
+     - +14.8 ps at SS, +11.1 ps at TT, -1.6 ps at FF (1 endpoint)
+   * - hold, shift
+     - the same worst paths as func
+     - the same as func
+   * - port skew of ``clk`` (limit 47.15 ps)
+     - 51.5 ps at SS and TT, 50.3 ps at FF, 39 of 1,662 over at SS
+     - 41.3 ps at SS (``fab_addr[18]_reg``), 33.1 ps at TT and 31.7 ps at FF
+       (``u_pack.g_lane[3].u_lane.lane_live``), none over
+   * - clock-pin slew at TT (limit 60 ps)
+     - 60.93 ps at ``rec_valid[1]/CLK``, 1 of 11,002 pins over
+     - 49.31 ps at ``rec_valid[2]/CLK``, none over
+   * - slew (limit 0.32 ns)
+     - 3 pins over at SS, 10 at FF
+     - none over; worst 0.2818 ns at SS (``place15029/A``)
+   * - static drop, worst rail
+     - 1.951% (VDD, 13.7 mV at ``u_slice1``), VSS 1.947%
+     - the same: 1.9511% (VDD, 13.7 mV at ``u_slice1``), VSS 1.947%
+   * - power at virus activity
+     - 274.9 mW
+     - 275.3 mW
+   * - DRC, routing, LVS
+     - pass (258 rules), pass, pass
+     - pass (258 rules), pass (0 opens, shorts or rule violations of 75,768
+       nets), pass
+
+Passed: lock, size, design, structure, equivalence, bench (15 of 15),
+coverage, mutants, gate-level simulation (22 of 22), rtl (7 of 7 in
+1,824 s), crossings, placement, macros, grid, routing, power, IR, DRC, LVS,
+electrical, clocks, corners, parasitics, sdc, constrained, exceptions,
+levels (on slice run 7's report) and goals. Wire length: 781,920 um; cell
+area 9,835.7 um2 at the top (9,725.2 on top run 15).
+
+The flow's own sessions on the final extraction, with the parasitics read
+before the constraints (Top clock tree and routing, top run 19), had read
+the same setup and hold to 0.01 ps: -28.10 ps at SS and -1.57 ps at FF,
+at the same endpoints.
+
+The port-skew, clock-pin and slew misses of top run 5 are closed by the
+second and third rounds: the clones of the head gate's two tree buffers
+took its late port registers from 51.5 ps to under the limit, the clone of
+``rec_valid[1]``'s leaf buffer took its clock pin from 60.93 ps to under
+49.3 ps, and the second round's driver mend on its routed extraction left no
+slew pin over. Hold is down to one shift link at FF.
+
+Setup is worse than in top run 5. The worst path starts at
+``beat_format[0]``, a register on leaf 70 of the head gate's tree, and runs
+through the format table into every pack lane over two nets of about 140 ps
+each; top run 5 read the same path at -9.8 ps. Top run 19's clones hang on
+``clknet_1_1_0_u_ingress.head_clk``, the net that also feeds the buffer
+above leaf 70, and the flow's reading at SS puts that leaf 13 ps later than
+on top run 15. The next four paths that the report lists run from
+``fab_ready`` into ``fab_addr`` registers, -16.7 ps and better.
+
+Own checks on this layout: ``make check-slvt`` (commit ``fcdd871``): 5.92% at
+the top, 2.42% for the block; ``make check-floorplan``: clean, 72.32%
+utilization; ``make xsim-top``: 4 of 4; ``make scan-sim-top``: 8 of 8 chains
+(595 s of simulation). ``make -k flat-timing FLAT_TOP_OUT=build/signoff/vwc
+FLAT_RUN=build/flat_t19``, with slice run 5's layout: setup -28.1 ps at SS
+in func (218 endpoints, all at the top, -1.28 ns) and +96.6 ps at FF; hold
++20.9 ps at SS and -1.6 ps at FF in func and in shift; in shift, setup
++138.3 ps at SS; boundary paths meet hold by 28.2 ps (SS) and 8.0 ps (FF)
+and miss setup by 19.1 ps at SS in func (``u_slice2/evict_epoch[0]_reg`` to
+``u_egress.pair_word[275]``). ``make flat-ir flat-ir-maps`` on the same:
+the worst slice is ``u_slice1``, 13.658 mV at its pins plus 2.181 mV
+inside, 2.263% against 2.4% (2.828% at 1.25 times, against 3%); the top's
+maps at 1.25 times (``runs/vwc_ir_vdd.png``, ``runs/vwc_ir_vss.png``) read
+17.072 and 17.036 mV at their worst bins. The top's LEF and Liberty views
+were written from this layout by the commands of ``mk/pnr_handoff.mk``, one
+session a corner.

@@ -81,3 +81,32 @@ final database and that SPEF, each in a session of its own, from the slice
 constraints without input drivers.
 
 Sign-off of this layout is recorded in Sign-off runs.
+
+Release run from a clean clone (partial)
+----------------------------------------
+
+On 2026-12-27 a clone of commit ``c88f888`` with an empty build folder ran
+``make final-slice abstract-slice THREADS=2``, from 11:27. It was stopped at
+about 13:25 in the slice's detailed route, to leave the memory to top
+sign-off run 6; a stop ends the stage, and make starts it again from the
+saved global route.
+
+Compared with the build that slice sign-off run 7 passed (``build/vwc_slice``):
+
+- synthesis (``1_synth.v``), the floorplan, scan swap, power grid, global
+  and detailed placement (``3_2_dpl.odb``) and the chain stage
+  (``3_3_chains.odb``) came out byte for byte the same;
+- the chain stage's hash differed, since ``flow/scan_stitch.tcl`` was
+  reworded afterwards (commit ``c7f2489``, the same chains);
+- the clock tree and global route differ: the signed-off slice's tree
+  (``4_cts.odb``, 2026-12-25 13:16), global route (13:21) and detailed route
+  (14:40) were made by the clock-tree and global-route scripts of commit
+  ``6a69264``; since then ``flow/cts.tcl`` has changed in ten commits and
+  ``flow/route_global.tcl`` in five, most of them for the top. The release run's global route ended at setup -16.92 ps and hold
+  -30.78 ps (TNS -1.52 ns) on its routed estimate, with 21 slew pins
+  repaired; the signed-off build's read -9.81 ps and +10.64 ps there.
+
+So the slice that slice sign-off run 7 passed is not the slice that the
+committed flow builds. Whether the committed flow's slice passes after its
+route and two ECO rounds is not known, and the cause of the hold at its
+global route was not read.

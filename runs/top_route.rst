@@ -904,3 +904,88 @@ read hold -39.40 ps and 1,464 endpoints under the margin, placed two hold
 buffers, resized 319 cells for hold on the ``fab_ready`` paths into the
 fabric output registers, and was stopped at 12:30 in its detailed route once
 the cause above was found (``build/vwc_t18_stopped``).
+
+Top run 19: third ECO round with clock clones
+---------------------------------------------
+
+Top run 19 is the third round on top run 17's ECO database
+(``build/vwc_t17/5_3_eco.odb``), ``ECO_ROUND=3``, 13 threads, into
+``build/vwc_t19``, from 12:37 on 2026-12-27, with ``flow/eco.tcl`` as of
+commit ``87a523b`` (the parasitics read before the constraints) and the
+top's ``ECO_CLOCK_CLONE`` list. A first start at 12:32 left out the clone of
+``rec_valid[1]``, since the database keeps that name with escaped brackets;
+it was stopped before its route and started again with the name looked up
+both ways.
+
+Three clones were placed:
+
+- ``eco_clone_1`` (``BUFx12_ASAP7_75t_L``) at (160.4, 125.6) um, fed from
+  ``clknet_1_1_0_u_ingress.head_clk``, takes leaves 58, 57, 55 and 52 of
+  ``clkbuf_3_4_0_u_ingress.head_clk``. That buffer, at (98.0, 123.9) um, fed
+  them over 55 to 80 um of wire; on top run 15's extraction at SS their
+  inputs saw 127 to 136 ps of slew, arrived at 538.6 to 542.2 ps and their
+  outputs at 591 to 595 ps, against 540 to 553 ps for the leaves of the other
+  branches. Top sign-off run 5 read their 39 port registers 48.1 to 51.5 ps
+  after the reference register, against 47.15.
+- ``eco_clone_2`` at (159.1, 125.2) um, from the same net, takes leaves 60,
+  59, 56, 54, 53 and 51 of ``clkbuf_3_5_0_u_ingress.head_clk`` (82 to 96 ps
+  of slew at SS, outputs at 569.7 to 576.8 ps).
+- ``eco_clone_3`` at (233.0, 157.4) um, fed from
+  ``clknet_4_1__leaf_clknet_root_east``, takes ``rec_valid[1]``, 96 um from
+  its leaf buffer ``clkbuf_leaf_147_clknet_root_east``, whose other three
+  loads stand within 10 um of it.
+
+On its own extraction before the edits the session read setup -20.06 ps and
+hold -1.17 ps. Setup repair by sizing and pin swaps reached -12.27 ps (10
+resized, 49 pin swaps, 23 endpoints under the 10 ps margin, led by
+``fab_ready`` into ``fab_addr[29]_reg``); hold at the 10 ps margin: 96
+endpoints, the worst -14.9 ps into ``pack_addr[14]/SI`` (registers of the
+head gate's tree, now clocked earlier), 93 buffers; one driver upsized for
+slew; 106 cells legalized and 279 nets routed again among the old wires:
+1,181, 177, 152 and 16 violations after the first four iterations and 0
+after the fifth (33 minutes, 781,919 um of wire, 745,490 vias). Fill, DEF,
+netlist, SPEF and GDS followed (13:17 to 13:19), then the top's views, one
+session a corner, into ``build/vwc``; top run 15's files went to
+``build/vwc/run15``.
+
+The flow's own sessions on the final extraction, parasitics first, one
+corner a session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - final extraction
+     - top run 17
+     - top run 19
+   * - setup, func, SS
+     - -21.16 ps, ``fab_ready`` into ``fab_addr[17]_reg``
+     - -28.10 ps, ``beat_format[0]`` into ``u_pack.g_lane[3].u_lane.mid_q[124]``
+   * - hold, func, SS
+     - +3.80 ps
+     - +14.78 ps
+   * - hold, func, FF
+     - -2.15 ps, 1 endpoint
+     - -1.57 ps at ``u_steer.g_queue[1].ready_q/SI``, 1 endpoint
+   * - clock pins over 60 ps at TT (of 11,045)
+     - 3: the two gates on ``delaynet_24_clk`` and ``rec_valid[1]`` (60.03 ps)
+     - 2: the two gates on ``delaynet_24_clk`` (99.8 and 96.3 ps); the next
+       pin 59.0 ps, ``rec_valid[1]`` under 43.4 ps
+   * - pins over the slew limit at SS and at FF
+     - none
+     - none
+   * - port registers of ``clk``, latest against their mean (SS, late)
+     - +45.9 ps, ``beat_addr[56]``
+     - +34.5 ps, ``fab_addr[18]_reg``
+
+The worst setup path of top run 19 leaves ``beat_format[0]``, a register on
+leaf 70 of the head gate's tree that no clone moved, and reaches the pack
+lanes through ``place16267`` (142 ps) and ``_61298_`` (142 ps), nets that
+cross the lanes. The ECO's setup repair swaps Vt, sizes and swaps pins only,
+and does not shorten them. Its session before the edits had read this
+path at better than -20.06 ps. The launch moved later: on top run 15's
+extraction at SS, ``clkbuf_3_7_0_u_ingress.head_clk`` drove at 498.3 ps and
+``clkbuf_leaf_70`` at 552.9 ps; on top run 19 they drive at 511.2 and
+566.0 ps, since the two clones' input wires now hang on the net that feeds
+``clkbuf_3_7_0`` (``clkbuf_1_1_0`` itself moved by 2.8 ps only). A clone fed
+from that net's driver through a buffer of its own, or from a point nearer
+the root, was not tried.
