@@ -106,7 +106,16 @@ Compared with the build that slice sign-off run 7 passed (``build/vwc_slice``):
   -30.78 ps (TNS -1.52 ns) on its routed estimate, with 21 slew pins
   repaired; the signed-off build's read -9.81 ps and +10.64 ps there.
 
+The release run was started again at 14:45 on commit ``fcdd871`` with
+``THREADS=8``, from the saved global route. Its detailed route read 13,798,
+2,394, 1,880, 60, 5 and 5 violations and 0 after the seventh iteration (55
+minutes, 371,882 um of wire; the signed-off build: 371,991 um). The first ECO
+round read setup -46.69 ps and hold -24.37 ps on its own extraction before
+its edits, upsized four clock drivers, placed 365 hold buffers for 265
+endpoints, upsized 17 drivers for slew and began to route 1,073 nets again;
+that is where this record ends.
+
 So the slice that slice sign-off run 7 passed is not the slice that the
 committed flow builds. Whether the committed flow's slice passes after its
-route and two ECO rounds is not known, and the cause of the hold at its
-global route was not read.
+two ECO rounds is not known, and the cause of the hold at its global route
+was not read.

@@ -76,7 +76,7 @@ routing, DRC, LVS, IR drop, port skew, clock-pin slew and slew (top run 19,
 whole run), and CI. Open: the top's setup and one hold path, flat timing,
 and the virus transitions on 40 internal buses, which `signoff/pending`
 lists. No `make signoff` from an empty build has run; a clean clone's slice
-reached its detailed route (`runs/slice_route.rst`, release run).
+reached its first ECO round (`runs/slice_route.rst`, release run).
 
 ## Building and testing
 
