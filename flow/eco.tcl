@@ -117,6 +117,20 @@ if {[info exists ::env(ECO_CLOCK_DELAY)]} {
   utl::info FLW 728 "[expr {max(0, $stages - $placed)}] buffers of $master added in front of $pin_name, $stages in all"
 }
 
+# names as a report prints them
+# A register named with a bus index keeps the brackets escaped in the database, and
+# matches in STA with them escaped; a macro's bus pin matches as printed.
+proc escape_brackets {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+proc pin_by_name {name} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    set pin [get_pins -quiet [escape_brackets $name]]
+  }
+  return $pin
+}
+
 # clock buffer clones (ECO_CLOCK_CLONE, set by a level: driver:load,load,...:cell, and more
 # of them separated by '+')
 # A tree buffer that feeds some of its loads over a long wire gives those loads a slow edge
@@ -160,10 +174,9 @@ if {[info exists ::env(ECO_CLOCK_CLONE)]} {
     set xs 0.0
     set ys 0.0
     foreach load_name [split $load_names ,] {
-      # the database keeps a bus index's brackets escaped
       set load [$block findInst $load_name]
       if {$load eq "NULL"} {
-        set load [$block findInst [string map {[ \\[ ] \\]} $load_name]]
+        set load [$block findInst [escape_brackets $load_name]]
       }
       if {$load eq "NULL" || [set input [clock_input $load $own_net]] eq "NULL"} {
         break
@@ -193,12 +206,8 @@ if {[info exists ::env(ECO_CLOCK_CLONE)]} {
     set location [list [expr {$xs / $n / $dbu}] [expr {$ys / $n / $dbu}]]
     set pins {}
     foreach input $inputs {
-      # a register named with a bus index matches with its brackets escaped
       set name "[[$input getInst] getName]/[[$input getMTerm] getName]"
-      set pin [get_pins -quiet $name]
-      if {[llength $pin] != 1} {
-        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-      }
+      set pin [pin_by_name $name]
       if {[llength $pin] != 1} {
         utl::error FLW 735 "clock clone: pin $name not found once"
       }
@@ -318,17 +327,13 @@ proc mend_slew {block fraction} {
     }
     set drivers {}
     foreach pin_name $pins {
-      # The report prints escaped instance names unescaped. A macro's bus pin matches as
-      # printed; a register named with a bus index also matches with its brackets escaped.
+      # The report prints escaped instance names unescaped (pin_by_name).
       # A port's own slew comes from the driving cell that the SDC gives it: nothing to size.
       if {[llength [get_ports -quiet $pin_name]] == 1} {
         utl::warn FLW 725 "slew mend: port $pin_name is over the target and is left"
         continue
       }
-      set pin [get_pins -quiet $pin_name]
-      if {[llength $pin] != 1} {
-        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
-      }
+      set pin [pin_by_name $pin_name]
       if {[llength $pin] != 1} {
         utl::error FLW 724 "slew mend: pin $pin_name not found once"
       }
