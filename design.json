@@ -4,6 +4,7 @@
     "rtl/vwc_sync.sv",
     "rtl/vwc_reset_sync.sv",
     "rtl/vwc_clock_gate.sv",
+    "rtl/vwc_clock_gate_slvt.sv",
     "rtl/vwc_sram_64x256.sv",
     "rtl/vwc_sram_256x128.sv",
     "rtl/vwc_sram_128x64.sv",

@@ -91,7 +91,8 @@ Top units:
      - registers on ``pclk`` and the transfer of the register set to the core
    * - wrappers
      - ``vwc_sram_64x256``, ``vwc_sram_256x128``, ``vwc_sram_128x64``,
-       ``vwc_clock_gate``, ``vwc_sync``, ``vwc_reset_sync``
+       ``vwc_clock_gate``, ``vwc_clock_gate_slvt``, ``vwc_sync``,
+       ``vwc_reset_sync``
      - every macro, clock gate and synchronizer is instantiated through these
 
 Slice units:
@@ -639,10 +640,11 @@ therefore goes through the store at full rate.
 The fabric outputs are driven from flops. Behind them a skid register holds
 one more beat, so the output stage holds two beats, and the read pipeline
 decides from the skid's valid bit alone whether a beat read now will find
-room. The read pipeline, the macro chip enables and every clock-gate enable
-therefore depend on flops only. ``fab_ready`` reaches only three ends: the
-choice between holding and loading the output registers, ``fab_valid`` and
-the skid's valid bit. A slot is freed when its beat 1 is read. The fence unit
+room. The read pipeline, the macro chip enables and every other clock-gate
+enable therefore depend on flops only. ``fab_ready`` reaches only three ends:
+the enable of the output registers' clock gate, which opens when the fabric
+takes the beat on show or when a beat is pushed into an empty output,
+``fab_valid`` and the skid's valid bit. A slot is freed when its beat 1 is read. The fence unit
 sees the oldest epoch idle when its list, the read pipeline, a line that
 skips the store and the output stage are all empty.
 
@@ -797,8 +799,9 @@ to SDFH cells by a script on the database after synthesis and stitched by
 placement. Each slice has eight chains. At the top, chain i runs through the
 top's own segment i and then through chain i of ``u_slice0`` to ``u_slice3``.
 The ``pclk`` flops head chain 0, with a lockup latch where the chain changes
-clock. ``vwc_clock_gate`` wraps an ICG cell whose SE pin is driven by
-``scan_en``.
+clock. ``vwc_clock_gate`` wraps an RVT ICG cell whose SE pin is driven by
+``scan_en``; ``vwc_clock_gate_slvt`` wraps the SLVT one, for the fabric output
+registers alone (Fabric ready path).
 
 Floorplan
 ---------
@@ -1143,12 +1146,15 @@ Fabric ready path
 
 The fabric router sits across the shader array, and its ready loop has no room
 for another flop, so ``fab_ready`` is used in the cycle in which it arrives.
-It reaches only the output stage of the egress queue: the choice between
-holding and loading each of the 325 fabric output registers, ``fab_valid`` and
-the skid's valid bit. It reaches no macro pin, no clock-gate enable and no
-register of the read pipeline, so the plan's path of 247 ps from the pin to
-the egress chip enables no longer exists. The path is the pin, a buffer tree
-over 327 ends and one multiplexer in front of each output register:
+It reaches only the output stage of the egress queue: the enable of the clock
+gate of the 325 fabric output registers, ``fab_valid`` and the skid's valid
+bit. It reaches no macro pin, no other clock-gate enable and no register of
+the read pipeline, so the plan's path of 247 ps from the pin to the egress
+chip enables does not exist. The path is the pin, a buffer and one gate that
+picks ``fab_ready`` while a beat is on show and the push otherwise, into the
+enable of an SLVT clock gate (ICGx1, enable setup 34 to 50 ps at SS against
+57 to 73 ps for the RVT gate, over the Liberty's slew range up to about
+80 ps):
 
 .. list-table::
    :header-rows: 1
@@ -1161,16 +1167,31 @@ over 327 ends and one multiplexer in front of each output register:
      - -613
    * - setup uncertainty
      - -28
-   * - left for the path from the pin to the output-stage flops, their setup
-       included
+   * - left for the path from the pin to the clock gate's enable, its setup
+       included, when the gate's clock pin is clocked with the register that
+       the port budgets are timed from
      - 302
+
+The gate's clock pin is clocked ahead of the registers behind it by the tree
+under the gate, about 110 ps in top run 20, and the register that the port
+budgets are timed from is clocked later than most (top run 20: the gate
+152 ps ahead of it, of which clock reconvergence gives back about 25 ps), so
+about 90 ps of the 302 ps are left for the pin, the buffer, the gate and the
+enable setup.
+
+Up to top run 27, each output register had a multiplexer in front of it, and
+``fab_ready`` went through a buffer tree over 327 ends and two gates into each
+register's data pin. That path took 234 ps from the pin where 222 ps were
+left, and missed setup by 11.8 ps at SS in top sign-off run 7; ECO rounds
+and routing trials on top runs 21 to 27 left it between 9.7 and 15.2 ps short.
+The clock gate does the same choice for all 325 registers at once.
 
 The output registers sit in the register channel of the egress block, with
 the pin beside it. The first synthesis and top placement 1 were made on an
 earlier egress, in which ``fab_ready`` also reached the read pipeline, and
 their failing ``fab_ready`` paths (-18 ps in synthesis, -116.6 ps at
 placement) end at ``u_egress.want_first_bank``, which no longer depends on the
-pin. No timing run on the present egress is recorded.
+pin.
 
 Slice paths
 ~~~~~~~~~~~

@@ -1,7 +1,8 @@
 # synthesis of the slice and the top, both at the slow corner
 
 # flavours of the flow, of which the first gives the flops, ties and buffers.
-# RVT must stay in the list, because the clock gate wrapper instantiates an RVT cell.
+# RVT and SLVT must stay in the list, because the clock gate wrappers instantiate an RVT and an
+# SLVT cell.
 SYNTH_VT ?= LVT RVT SLVT
 SYNTH_LEAD := $(patsubst %VT,%,$(firstword $(SYNTH_VT)))
 
@@ -21,7 +22,8 @@ SYNTH_LIBS := $(call synth_libs,$(SYNTH_VT))
 SYNTH_MAP_LIBS := $(call synth_libs,$(SYNTH_MAP_VT))
 SYNTH_DFF_LIB := $(LIB_NLDM)/asap7sc7p5t_SEQ_$(firstword $(SYNTH_VT))_SS_nldm_220123.lib
 
-# the clock gate wrapper instantiates ICGx1_ASAP7_75t_R, the only clock gate in use.
+# the clock gate wrappers instantiate ICGx1_ASAP7_75t_R and, for the fabric output registers,
+# ICGx1_ASAP7_75t_SL; synthesis maps no other clock gate.
 # DFFHQx4 has no scan twin, so every flop must map to DFFHQN for the swap to SDFH.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* \
   ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL

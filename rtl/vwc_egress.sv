@@ -735,21 +735,23 @@ module vwc_egress (
   end
 
   // fabric output registers
-  // the gate opens on flops alone, and fab_ready only picks between holding
-  // and loading, one multiplexer in front of each register
+  // They load when the fabric takes the beat on show, or when a beat is
+  // pushed into an empty output. fab_ready reaches the gate's enable through
+  // one gate, so it has no fan-out to the 325 registers: with a multiplexer in
+  // front of each register, its path through the buffer tree missed setup by
+  // 11.8 ps at SS (top sign-off run 7). The gate is the SLVT one, whose enable
+  // setup is about 25 ps shorter than the RVT gate's.
   logic out_clk;
 
-  vwc_clock_gate u_out_gate (
+  vwc_clock_gate_slvt u_out_gate (
     .clk     (clk),
-    .enable  (fab_valid || push),
+    .enable  (fab_valid ? fab_ready : push),
     .scan_en (scan_en),
     .gclk    (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    if (fab_ready || !fab_valid) begin
-      {fab_addr, fab_data, fab_be, fab_last} <= skid_valid ? skid_beat : push_beat;
-    end
+    {fab_addr, fab_data, fab_be, fab_last} <= skid_valid ? skid_beat : push_beat;
   end
 
 endmodule
