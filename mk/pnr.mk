@@ -191,14 +191,12 @@ LEVEL_SDC_vwc_slice := $(SLICE_SDC)
 LEVEL_SDC_vwc := $(TOP_SDC)
 LEVEL_LAYER_vwc_slice := $(SLICE_TOP_LAYER)
 LEVEL_LAYER_vwc := $(TOP_TOP_LAYER)
-# The slice repairs hold again on the routed estimate at global routing. Without it, its
-# hold was repaired on the placement estimate alone since the top's changes to
-# flow/route_global.tcl, and the release run's global route left -30.78 ps of hold on the
-# routed estimate (the signed-off slice's, from the scripts of commit 6a69264: +10.64 ps);
-# its two ECO rounds placed the hold buffers and it missed setup by 16.0 ps at sign-off.
-# With a margin of 12 ps, the hold margin of that older script, the same stage left
-# +6.58 ps of hold and -15.22 ps of setup there (runs, slice routing and final layout).
-LEVEL_TUNING_vwc_slice := HOLD_ROUTED_MARGIN_PS=12
+# The slice sets no tuning. A global route that repaired its hold again on the routed
+# estimate with a 12 ps margin (HOLD_ROUTED_MARGIN_PS=12) left +6.58 ps of hold there, where
+# the release run's had left -30.78 ps, but the slice built on from it read setup
+# -17.7 ps and hold +10.4 ps at sign-off's timing, against the release run's -16.0 and
+# +9.96 ps, so the setting was taken out again (runs, slice routing and final layout).
+LEVEL_TUNING_vwc_slice :=
 LEVEL_ENV_vwc_slice = $(LEVEL_TUNING_vwc_slice)
 LEVEL_VIEWS_vwc := $(SLICE_LEF) $(PNR_SLICE)/vwc_slice_ss.lib $(PNR_SLICE)/vwc_slice_ff.lib \
   $(PNR_SLICE)/reports/chains.tsv $(PNR_SLICE)/reports/clock_latency.txt
@@ -209,44 +207,23 @@ LEVEL_VIEWS_vwc := $(SLICE_LEF) $(PNR_SLICE)/vwc_slice_ss.lib $(PNR_SLICE)/vwc_s
 # Global routing repairs its setup without buffering (flow/route_global.tcl). Its ECO keeps
 # the default hold margin: with ECO_HOLD_MARGIN_PS=20, top run 14's ECO placed 6,847 hold
 # buffers and its detailed route lost pin access among them (flow/eco.tcl).
-# The ECO delays the egress output clock gate by two buffers: the fabric output registers
-# behind it were clocked 86 ps ahead of the mean latency that fab_ready is timed from, and
-# missed setup by up to 54 ps at SS, while every path that they launch had over 100 ps to
-# spare (top run 14, top sign-off run 4). Its first ECO round routes every net again from
-# the global routes, since the route among the old wires stalled at 566 violations (top
-# run 15).
-# The ECO clones two buffers of the ingress head gate's tree, clkbuf_3_4_0 and clkbuf_3_5_0,
-# for their leaf buffers east of x = 140 um: fed over 55 to 92 um of wire, those leaves saw
-# up to 136 ps of slew at SS, and their 39 port registers were clocked up to 51.5 ps after
-# the reference register, against 47.15 (top sign-off run 5 on top run 15). The names are
-# those of top run 14's tree; a tree without them keeps its buffers, with a warning.
-# rec_valid[1] gets a clone of its leaf buffer: 96 um from it, its clock pin read 60.93 ps
-# at TT against 60 (top sign-off run 5), and 60.0 ps once the buffer was the largest.
-HEAD_TREE := u_ingress.head_clk
-pnr_comma := ,
-pnr_empty :=
-pnr_space := $(pnr_empty) $(pnr_empty)
-head_leaves = $(subst $(pnr_space),$(pnr_comma),$(foreach leaf,$(1),clkbuf_leaf_$(leaf)_$(HEAD_TREE)))
-HEAD_CLONE_1 := clkbuf_3_4_0_$(HEAD_TREE):$(call head_leaves,58 57 55 52):BUFx12_ASAP7_75t_L
-HEAD_CLONE_2 := clkbuf_3_5_0_$(HEAD_TREE):$(call head_leaves,60 59 56 54 53 51):BUFx12_ASAP7_75t_L
-RECORD_CLONE := clkbuf_leaf_147_clknet_root_east:rec_valid[1]:BUFx12_ASAP7_75t_L
-# The fourth round moves beat_format[0] to the leaf beside it and takes out two hold buffers.
-# That register sat on leaf 70, under clkbuf_3_7_0, whose leaves the clones above put about
-# 23 ps behind those of clkbuf_3_0_0 beside them: it launched the worst path, -28.1 ps at SS
-# into u_pack.g_lane[3].u_lane.mid_q[124], with 235.8 ps of setup at its own input and
-# 43.2 ps of hold at FF behind it to spare (top sign-off run 6; the flow's reading of top
-# run 19). hold36162 and hold36156 sat on the trunk of fab_ready's fan-out to the fabric
-# output registers, 46 ps each at SS on paths down to -16.7 ps, with 24.8 and 23.8 ps of
-# hold at FF through them (hold36162 gave 18.9 ps of it). The names are those of top run
-# 19's layout (top run 20).
-BEAT_MOVE := beat_format[0]:clkbuf_leaf_4_$(HEAD_TREE)
-TRUNK_HOLD := hold36162,hold36156
+# Settings of the ECO alone, which the clock tree and global route do not read, so that a
+# change to them starts the top again from its ECO. The ECO delays the egress output clock
+# gate by two buffers: the fabric output registers behind it were clocked 86 ps ahead of
+# the mean latency that fab_ready is timed from, and missed setup by up to 54 ps at SS,
+# while every path that they launch had over 100 ps to spare (top run 14, top sign-off
+# run 4); fab_ready now ends at that gate's enable, which the delay also gives more time.
+# Its first ECO round routes every net again from the global routes, since the route among
+# the old wires stalled at 566 violations (top run 15).
+# The ECO rounds of top runs 15 to 20 also cloned clock buffers, moved a register to another
+# leaf and took out two hold buffers, all named from those runs' layouts (ECO_CLOCK_CLONE,
+# ECO_CLOCK_MOVE and ECO_REMOVE_BUFFERS; runs, top routing). The top built from the egress
+# of the fabric output gate has other cells under those names, so none is set here.
 LEVEL_TUNING_vwc := HOLD_ROUTED_MARGIN_PS=8 MACRO_CLOCK_LEAD_PS=30 CLOCK_SPLIT_X_UM=230 \
-  GRT_SETUP_SIZING_ONLY=1 ECO_CLOCK_DELAY=u_egress.u_out_gate.u_icg/CLK:2:BUFx12_ASAP7_75t_L \
-  ECO_ROUTE_ALL=1 ECO_CLOCK_CLONE=$(HEAD_CLONE_1)+$(HEAD_CLONE_2)+$(RECORD_CLONE) \
-  ECO_CLOCK_MOVE=$(BEAT_MOVE) ECO_REMOVE_BUFFERS=$(TRUNK_HOLD)
+  GRT_SETUP_SIZING_ONLY=1
+LEVEL_ECO_vwc := ECO_CLOCK_DELAY=u_egress.u_out_gate.u_icg/CLK:2:BUFx12_ASAP7_75t_L ECO_ROUTE_ALL=1
 LEVEL_ENV_vwc = $(TOP_BLOCK) SLICE_CHAINS=$(PNR_SLICE)/reports/chains.tsv \
-  BLOCK_LATENCY_PS=$$(cat $(PNR_SLICE)/reports/clock_latency.txt) $(LEVEL_TUNING_vwc)
+  BLOCK_LATENCY_PS=$$(cat $(PNR_SLICE)/reports/clock_latency.txt) $(LEVEL_TUNING_vwc) $(LEVEL_ECO_vwc)
 level_env = LEVEL=$(1) SDC=$(LEVEL_SDC_$(1)) TOP_LAYER=$(LEVEL_LAYER_$(1)) REPORTS=$(BUILD)/$(1)/reports $(LEVEL_ENV_$(1))
 
 .SECONDARY:
@@ -307,7 +284,7 @@ ECO_ROUNDS_vwc_slice := 2
 ECO_ROUNDS_vwc := 4
 
 $(BUILD)/%/5_3_eco.hash: $(BUILD)/%/5_2_route.odb pnr-inputs
-	$(call pnr_stamp,$< $(LEVEL_VIEWS_$*) $(LEVEL_SDC_$*) $(ECO_SCRIPTS) $(PNR_SETUP),$(PNR_VT) $(LEVEL_LAYER_$*) $(LEVEL_TUNING_$*) eco=$(ECO_$*) rounds=$(ECO_ROUNDS_$*))
+	$(call pnr_stamp,$< $(LEVEL_VIEWS_$*) $(LEVEL_SDC_$*) $(ECO_SCRIPTS) $(PNR_SETUP),$(PNR_VT) $(LEVEL_LAYER_$*) $(strip $(LEVEL_TUNING_$*) $(LEVEL_ECO_$*)) eco=$(ECO_$*) rounds=$(ECO_ROUNDS_$*))
 
 $(BUILD)/%/5_3_eco.odb: $(BUILD)/%/5_3_eco.hash
 	@mkdir -p $(@D)/logs $(@D)/reports
