@@ -22,6 +22,7 @@
       "rtl/vwc_sync.sv",
       "rtl/vwc_reset_sync.sv",
       "rtl/vwc_sram_128x64.sv",
+      "rtl/vwc_clock_gate_slvt.sv",
       "rtl/vwc_ingress.sv",
       "rtl/vwc_pack_lane.sv",
       "rtl/vwc_pack.sv",
