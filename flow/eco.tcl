@@ -618,12 +618,18 @@ if {[info exists ::env(ECO_PULL_GATES)] && $::env(ECO_PULL_GATES)} {
 # slew and capacitance with a margin for the difference between extractions, then timing
 # Setup keeps a margin too: the first ECO of slice run 3 met setup by 0.46 ps on its own
 # extraction, and sign-off's extraction read -2.7 ps on the same path.
-# Setup is repaired by Vt swaps, sizing and pin swaps only. Rebuffering, cloning and buffer
+# Setup is repaired by Vt swaps and sizing only. Rebuffering, cloning and buffer
 # removal build their trees from the global routes, and after one ECO round those of the
 # rerouted nets are not whole: the slice's second round stopped with RSZ-0074 on net3348.
+# Pins are not swapped either. After a swap the extracted net has no wire to its new pin,
+# so the repair times that pin at the driver's slew: on slice trial 4's second round one
+# swap on u_merge.lookup_done[2]'s path read 39 ps faster at _32249_ (AOI211x1, C to B)
+# and the round reported +10.41 ps, while the routed result read -17.67 ps at sign-off.
+# Without swaps the same round resized 15 cells and sign-off read +10.19 ps (runs, slice
+# routing and final layout).
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 80 \
-  -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
 # Hold keeps its margin (hold_margin above).
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -max_utilization 80
 

@@ -219,9 +219,14 @@ LEVEL_VIEWS_vwc := $(SLICE_LEF) $(PNR_SLICE)/vwc_slice_ss.lib $(PNR_SLICE)/vwc_s
 # leaf and took out two hold buffers, all named from those runs' layouts (ECO_CLOCK_CLONE,
 # ECO_CLOCK_MOVE and ECO_REMOVE_BUFFERS; runs, top routing). The top built from the egress
 # of the fabric output gate has other cells under those names, so none is set here.
+# The ECO pulls gates on failing paths beside their single load (ECO_PULL_GATES): top run
+# 28's placement put the one gate between fab_ready and the output clock gate's enable
+# 70 um west of that gate, and at global route the path missed by 76.0 ps, 97.7 ps of it
+# in that gate driving 23.3 fF of wire.
 LEVEL_TUNING_vwc := HOLD_ROUTED_MARGIN_PS=8 MACRO_CLOCK_LEAD_PS=30 CLOCK_SPLIT_X_UM=230 \
   GRT_SETUP_SIZING_ONLY=1
-LEVEL_ECO_vwc := ECO_CLOCK_DELAY=u_egress.u_out_gate.u_icg/CLK:2:BUFx12_ASAP7_75t_L ECO_ROUTE_ALL=1
+LEVEL_ECO_vwc := ECO_CLOCK_DELAY=u_egress.u_out_gate.u_icg/CLK:2:BUFx12_ASAP7_75t_L ECO_ROUTE_ALL=1 \
+  ECO_PULL_GATES=1
 LEVEL_ENV_vwc = $(TOP_BLOCK) SLICE_CHAINS=$(PNR_SLICE)/reports/chains.tsv \
   BLOCK_LATENCY_PS=$$(cat $(PNR_SLICE)/reports/clock_latency.txt) $(LEVEL_TUNING_vwc) $(LEVEL_ECO_vwc)
 level_env = LEVEL=$(1) SDC=$(LEVEL_SDC_$(1)) TOP_LAYER=$(LEVEL_LAYER_$(1)) REPORTS=$(BUILD)/$(1)/reports $(LEVEL_ENV_$(1))
@@ -283,6 +288,10 @@ ECO_vwc := yes
 ECO_ROUNDS_vwc_slice := 2
 ECO_ROUNDS_vwc := 4
 
+# A round whose database was written under the stage's present hash (its .done file holds
+# that hash) is kept, so that a stop between rounds does not start the stage from round 1:
+# every round reads only the routed database, the scripts and the settings in the hash.
+# Once a round runs, the rounds after it run too.
 $(BUILD)/%/5_3_eco.hash: $(BUILD)/%/5_2_route.odb pnr-inputs
 	$(call pnr_stamp,$< $(LEVEL_VIEWS_$*) $(LEVEL_SDC_$*) $(ECO_SCRIPTS) $(PNR_SETUP),$(PNR_VT) $(LEVEL_LAYER_$*) $(strip $(LEVEL_TUNING_$*) $(LEVEL_ECO_$*)) eco=$(ECO_$*) rounds=$(ECO_ROUNDS_$*))
 
@@ -291,9 +300,13 @@ $(BUILD)/%/5_3_eco.odb: $(BUILD)/%/5_3_eco.hash
 	@if [ "$(ECO_$*)" != yes ]; then \
 	  echo "ECO not enabled for $*: the routed database goes on unchanged" | tee $(@D)/logs/5_3_eco.log; \
 	  cp $(@D)/5_2_route.odb $@; exit 0; fi; \
-	in=$(@D)/5_2_route.odb; \
+	in=$(@D)/5_2_route.odb; ran=0; \
 	for round in $$(seq 1 $(ECO_ROUNDS_$*)); do \
 	  out=$(@D)/5_3_eco_r$$round.odb; \
+	  if [ $$ran = 0 ] && [ -f $$out ] && cmp -s $(@D)/5_3_eco_r$$round.done $<; then \
+	    echo "ECO round $$round kept: its database was made under this stage hash"; \
+	    in=$$out; continue; fi; \
+	  rm -f $(@D)/5_3_eco_r$$round.done; ran=1; \
 	  echo "openroad flow/eco_clock.tcl, round $$round"; \
 	  $(PNR_ENV) INPUT=$$in SPEF=$(@D)/5_3_eco_r$$round.spef ECO_CLOCK=$(@D)/reports/eco_clock_r$$round.txt \
 	    $(call level_env,$*) timeout $(PNR_TIMEOUT) openroad -no_init -exit flow/eco_clock.tcl \
@@ -302,6 +315,7 @@ $(BUILD)/%/5_3_eco.odb: $(BUILD)/%/5_3_eco.hash
 	  $(PNR_ENV) INPUT=$$in OUTPUT=$$out SPEF=$(@D)/5_3_eco_r$$round.spef ECO_CLOCK=$(@D)/reports/eco_clock_r$$round.txt \
 	    ECO_ROUND=$$round $(call level_env,$*) timeout $(PNR_TIMEOUT) openroad -no_init -exit flow/eco.tcl \
 	    > $(@D)/logs/5_3_eco_r$$round.log 2>&1 || { tail -25 $(@D)/logs/5_3_eco_r$$round.log; exit 1; }; \
+	  cp $< $(@D)/5_3_eco_r$$round.done; \
 	  in=$$out; \
 	done; \
 	cp $$in $@
