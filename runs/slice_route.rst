@@ -214,3 +214,46 @@ cells resized, 80 of them by Vt), hold repair placed 24 buffers (release
 run: 365) and 404 nets were to be routed again (release run: 1,073). Whether
 the slice then passes is not known yet; if its sign-off reads worse than
 the release run's -16.0 ps, the setting goes back out.
+
+The chain was stopped with the session during its second round; it was
+started again from the first round's database on 2026-12-28 (8 threads: the
+second round from 08:33 to 09:07, then the via stage and finish). That round
+read setup -24.54 ps and hold +2.23 ps on its extraction, resized 3 cells,
+swapped the pins of one and reported +10.41 ps on its own estimate; 12 hold
+buffers, 36 nets routed again. ``signoff run signoff/vwc_slice.toml --only
+timing -j 8`` (not recorded) then read setup -17.67 ps in func at SS (8
+endpoints, ``u_merge.lookup_done[2]`` into ``u_merge.set_match[4]``) and
+hold +10.38 ps. As promised above, commit ``8e8025a`` took the setting out;
+the cause turned out to lie in the ECO (below), so the setting was not
+judged on its own.
+
+Slice trial 5: the second ECO round without pin swaps
+-----------------------------------------------------
+
+The flow's own session on trial 4's final extraction read -17.67 ps, as
+sign-off did, and the path had the same cells as before the round. One
+stage had changed: ``_32249_`` (AOI211x1), whose critical input the round had
+moved from pin C to pin B. The round had timed it at 44.9 ps; the routed
+layout, with the same 5.30 fF load, took 78.3 ps there (84.3 ps before the
+swap). After a swap the extracted net has no wire to the new pin, so the
+repair times that pin at its driver's slew (42 ps, where the wire gave about
+100 ps). A session that repeated the round's setup repair on the same
+database with ``-skip_pin_swap`` resized 15 cells (12 by Vt, 3 up) and read
+the path at +10.85 ps.
+
+The second round then ran again on trial 4's first-round database with
+``-skip_pin_swap`` in ``flow/eco.tcl`` (4 threads, 10:21 to 11:31, beside top
+run 28's route): 15 cells resized, 12 hold buffers, 64 nets routed again,
++10.41 ps on its estimate. The via stage, finish and ``signoff run
+signoff/vwc_slice.toml --only timing -j 6`` (not recorded) followed: setup
++10.19 ps in func at SS, hold +10.38 ps; the timing groups pass (36 of 36
+slack items, 11 of 11 corner items). The estimate and sign-off now agree to
+0.2 ps. The release run's third-round trial above had also swapped one pin
+(+10.25 ps estimated, -21.8 ps at sign-off).
+
+Commit ``a28370a`` puts ``-skip_pin_swap`` into ``flow/eco.tcl`` for both
+levels. Trial 5's layout came from the global route with
+``HOLD_ROUTED_MARGIN_PS=12`` and a first round with swaps, which the committed
+flow no longer makes; the slice that make builds from this commit (the
+release run's global and detailed route, which make keeps, and two rounds
+without swaps) has not run yet.

@@ -48,19 +48,38 @@ stage of the flow that no level sets yet (`flow/promote_nets.tcl`), took
 every `pair_word` and pack miss away and halved the endpoints under 15 ps,
 but made the fabric output family worse (top run 25: -14.4 ps); with a
 sixth ECO round's pulls that family stays at -13.9 ps (top run 26), and
-the stage run again on that reads -15.2 ps (top run 27). It runs
+the stage run again on that reads -15.2 ps (top run 27). That path ran
 from `fab_ready` through three buffers and an `OA211x2` to each fabric
-output register, and needs a shorter structure rather than another round.
-The top's layout was made by the commands of the flow's stages outside
-make, and is not the layout that `make` builds from this commit; nor is the
-signed-off slice, whose clock tree and routes came from the scripts of
-commit `6a69264`. The slice that `make` builds from an empty folder misses
-setup by 16.0 ps at sign-off (`runs/slice_route.rst`, release run). Every
-miss stands in `signoff/pending`, with its figure and cause.
+output register. Commit `8fb5bcb` changes the RTL for it: `fab_ready` now
+reaches the output registers' clock gate through one gate, and the
+registers have no hold multiplexer. Top run 28 builds the top on that RTL by
+`make` from synthesis, on the signed-off slice's views: its global route
+misses by 76.0 ps on 24 endpoints (top run 11's: 113.9 ps on 3,190), the
+worst through that one gate, which stands 70 um from the clock gate; its
+detailed route ended at 0 violations, and its ECO rounds had not ended at
+this commit. Top run 20 and top sign-off run 7 therefore stay the top's
+record, on the RTL before `8fb5bcb`.
+The top's layout of record was made by the commands of the flow's stages
+outside make, and is not the layout that `make` builds from this commit;
+nor is the signed-off slice, whose clock tree and routes came from the
+scripts of commit `6a69264`. The slice that `make` built from an empty folder
+at commit `7518a08` missed setup by 16.0 ps at sign-off
+(`runs/slice_route.rst`, release run). The ECO's setup repair swapped pins
+and then timed the new pin without its wire; without swaps (commit
+`a28370a`), a second round on a trial slice read +10.19 ps at sign-off's
+timing (slice trial 5), but the slice that make builds from this commit has
+not been run. Every miss stands in `signoff/pending`, with its figure and
+cause.
 
 RTL freeze: the RTL is frozen at commit `072ca10` (the fix of P12, the APB
 response from flops, found by the top's first sign-off run). A later RTL change
-needs a reason from a report, a review finding or a failing test.
+needs a reason from a report, a review finding or a failing test. One has been
+made since: commit `8fb5bcb`, the fabric output clock gate (reason: top
+sign-off run 7's setup miss, 43 endpoints from `fab_ready` into the fabric
+output registers, which ECO rounds and routing trials in top runs 21 to 27
+did not close). The top's bench (15 of 15), mutants (2 of 2) and coverage
+(4 of 4) passed on it in a scratch clone; the layout of record does not hold
+it.
 
 Figures come from the runs and commits named in the source column. Timing is
 at SS (0.63 V, 100 C).
