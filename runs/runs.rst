@@ -611,3 +611,30 @@ it, and the DRC count is the detailed router's. Area is the design area that
      - 0
      - 0 after 4 iterations
      - not read
+   * - slice trial 4, global route with HOLD_ROUTED_MARGIN_PS=12, two ECO rounds (:doc:`slice_route`)
+     - ``vwc_slice``
+     - final layout; sign-off timing group only (not recorded)
+     - -17.7 ps (func, SS, extracted)
+     - not read
+     - +10.4 ps (sign-off's worst hold)
+     - 0
+     - not read
+     - not read
+   * - slice trial 5, trial 4's second round again without pin swaps (:doc:`slice_route`)
+     - ``vwc_slice``
+     - final layout; sign-off timing group only (not recorded): slack passes
+     - +10.2 ps (func, SS, extracted)
+     - 0
+     - +10.4 ps (sign-off's worst hold)
+     - 0
+     - not read
+     - not read
+   * - top run 28, fabric output clock gate RTL, make from synthesis (:doc:`top_route`)
+     - ``vwc``
+     - detailed route; ECO rounds not ended
+     - -76.0 ps (func, SS, global-route estimate)
+     - -0.42 ns
+     - +8.1 ps (func, FF, global-route estimate)
+     - 0
+     - 0 after the detailed route
+     - not read
