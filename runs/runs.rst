@@ -634,7 +634,7 @@ it, and the DRC count is the detailed router's. Area is the design area that
      - detailed route; ECO rounds not ended
      - -76.0 ps (func, SS, global-route estimate)
      - -0.42 ns
-     - +8.1 ps (func, FF, global-route estimate)
+     - +8.1 ps (func, the stage's SS and FF corners, global-route estimate)
      - 0
      - 0 after the detailed route
      - not read
