@@ -195,7 +195,9 @@ LEVEL_LAYER_vwc := $(TOP_TOP_LAYER)
 # estimate with a 12 ps margin (HOLD_ROUTED_MARGIN_PS=12) left +6.58 ps of hold there, where
 # the release run's had left -30.78 ps, but the slice built on from it read setup
 # -17.7 ps and hold +10.4 ps at sign-off's timing, against the release run's -16.0 and
-# +9.96 ps, so the setting was taken out again (runs, slice routing and final layout).
+# +9.96 ps, so the setting was taken out again (runs, slice routing and final layout). That
+# miss came from the ECO's pin swaps, which flow/eco.tcl no longer makes (slice trial 5), so
+# the setting itself has not been judged on a layout without them.
 LEVEL_TUNING_vwc_slice :=
 LEVEL_ENV_vwc_slice = $(LEVEL_TUNING_vwc_slice)
 LEVEL_VIEWS_vwc := $(SLICE_LEF) $(PNR_SLICE)/vwc_slice_ss.lib $(PNR_SLICE)/vwc_slice_ff.lib \
