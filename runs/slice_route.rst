@@ -249,7 +249,10 @@ signoff/vwc_slice.toml --only timing -j 6`` (not recorded) followed: setup
 +10.19 ps in func at SS, hold +10.38 ps; the timing groups pass (36 of 36
 slack items, 11 of 11 corner items). The estimate and sign-off now agree to
 0.2 ps. The release run's third-round trial above had also swapped one pin
-(+10.25 ps estimated, -21.8 ps at sign-off).
+(+10.25 ps estimated, -21.8 ps at sign-off). Its picture is
+``vwc_slice_trial5_final.png``. The timing group's figures line::
+
+   figures: period_ns=0.943 setup_slack_ns=0.010192 hold_slack_ns=0.010378 timed_endpoints=38249 exceptions=3 excepted_endpoints=0
 
 Commit ``a28370a`` puts ``-skip_pin_swap`` into ``flow/eco.tcl`` for both
 levels. Trial 5's layout came from the global route with
