@@ -124,12 +124,14 @@ First review
      - The ``fab_ready`` path has 247 ps (943 - 613 - 28 - 55), not 300, and a
        stock tree clocks SRAMs about 150 ps early.
      - high
-     - No longer applies. ``fab_ready`` now reaches only the load of the
-       fabric output registers, ``fab_valid`` and the skid valid bit, and no
-       macro pin or clock-gate enable. The path has the 302 ps that the port
-       budget leaves, less the setup of those flops.
-     - none yet: the top placements were made on the earlier egress, and no
-       routed timing exists
+     - Fixed in part. ``fab_ready`` reaches no macro pin. It reaches
+       ``fab_valid``, the skid valid bit and, through one gate, the enable of
+       the SLVT clock gate of the 325 fabric output registers (P13). The port
+       budget leaves 302 ps from the pin to that enable. The gate's clock
+       pin is clocked ahead of the registers that the budget is timed from,
+       so about 90 ps of them are left for the pin, a buffer, the gate and
+       the enable setup (specification, Fabric ready path).
+     - P13
    * - B3
      - FP32 0x55555555 and 0xAAAAAAAA pack to FP16 +infinity and -0, so 6 of
        16 bits toggle on the internal buses.
@@ -379,3 +381,23 @@ Project findings
        is the register value at the end of the setup cycle.
      - ``+test=apb``, ``+test=reset``, and the shift timing of the top's
        next sign-off run
+   * - P13
+     - The fabric output registers each had a multiplexer that held the beat
+       on show, so ``fab_ready`` drove a buffer tree over 327 ends and two
+       gates into each register's data pin. Top sign-off run 7 missed setup by
+       11.8 ps at SS in ``func`` on 43 endpoints, 23 of them from
+       ``fab_ready`` into these registers (234 ps from the pin where 222 ps
+       were left), and ECO rounds and routing trials (top runs 21 to 27) left
+       that family 9.7 to 15.2 ps short.
+     - high
+     - Fixed in the RTL (a change of the architecture after the RTL freeze).
+       The registers lose their multiplexers, and their clock gate opens on
+       ``fab_valid ? fab_ready : push``. The gate is an SLVT ICGx1 (enable
+       setup 34 to 50 ps at SS). Of the 302 ps that the port budget leaves
+       from the pin to the gate's enable, about 90 ps are left for the pin,
+       a buffer, the gate and the enable setup, because the gate's clock pin
+       is clocked ahead of the registers that the budget is timed from
+       (specification, Fabric ready path).
+     - none yet. Top run 28, on this RTL, has no routed timing: at its global
+       route the path missed by 76.0 ps, with its one gate placed 70 um from
+       the clock gate.

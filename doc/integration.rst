@@ -101,7 +101,8 @@ flop. The fabric therefore sees its inputs settle within 302 ps of the clock
 edge at the block (943 - 613 - 28 ps). ``fab_ready`` is used in the same cycle.
 It decides whether the fabric output registers load, and it sets
 ``fab_valid`` and the valid bit of the skid register behind them. It reaches
-no macro pin and no clock-gate enable. The chip must not add a flop on it and
+no macro pin, and reaches the enable of the output registers' clock gate
+through one gate. The chip must not add a flop on it and
 must deliver it within 613 ps of the clock edge. Because the fabric router
 lies across the shader array, this is the block's tightest interface.
 
@@ -130,6 +131,10 @@ these. All logic uses the rising edge, and both clocks are taken with a 50%
 duty cycle. The two clocks may have any phase relation, because the only
 paths between them are the block's own synchronized crossings. The insertion
 delay of the block's clock tree is given in its Liberty model.
+
+``pclk`` may be stopped while the APB is idle and ``PENDING`` reads 0. Export
+traffic goes on, and ``STATUS`` is current again 40 ``pclk`` cycles after
+``pclk`` restarts.
 
 Resets
 ------
@@ -197,9 +202,11 @@ After power-up, or after both resets:
 Because no beat has been taken yet, the hashes written in step 3 apply at once.
 
 After a core reset alone, the APB side sends the register set to the core
-again without a write. Software (or the producer's own sequencing) must wait
-until ``LOADED`` is 1 before export traffic restarts, because beats taken
-before then use the reset values of the registers. ``EPOCH_ERR`` is cleared
+again without a write. Beats taken before the core holds it use the reset
+values of the registers, so export traffic must not restart before then. The
+status copies lag the core by up to 40 ``pclk`` cycles, so software waits 40
+``pclk`` cycles after ``rst_n`` rises, then polls ``STATUS`` until ``LOADED``
+is 1. ``EPOCH_ERR`` is cleared
 by the core reset.
 
 After an APB reset alone, the APB registers read their reset values while the
@@ -250,9 +257,10 @@ leaves open (see Open items).
      - abstract of each level, pins on their edges
      - written: slice run 5; top run 20
    * - Liberty
-     - timing model of each level, one file for each corner: SS 0.63 V 100 C,
-       FF 0.77 V 0 C and TT 0.70 V 25 C
-     - written: slice run 5; top run 20
+     - timing model of each level, one file for each corner (SS 0.63 V 100 C,
+       FF 0.77 V 0 C and TT 0.70 V 25 C) and mode, as in the table below
+     - written for ``func`` alone on slice run 5 and top run 20; the views
+       by mode below are not yet written on a layout
    * - netlist
      - final Verilog of the block and of the slice, with scan
      - written with each final layout
@@ -272,9 +280,33 @@ leaves open (see Open items).
      - the testbench run ``+test=virus``, which gives the power workload
      - passes in both levels' sign-off runs
 
-The block's Liberty models are written from an SDC without the clock port's
-driving cell, one corner to a session, because a model written with several
-corners loaded carries the slow clock-to-output into each corner.
+The Liberty models are written from an SDC without the ports' driving cells,
+one corner and mode to a session, because a model written with several corners
+loaded carries the slow clock-to-output into each corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - mode
+     - written with
+   * - ``vwc_ss.lib``, ``vwc_tt.lib``, ``vwc_ff.lib``
+     - ``func``
+     - ``vwc_func.sdc``: ``test_mode`` and ``scan_en`` held at 0
+   * - ``vwc_shift_ss.lib``, ``vwc_shift_tt.lib``, ``vwc_shift_ff.lib``
+     - ``shift``
+     - ``vwc_shift.sdc``: ``test_mode`` held at 1, ``scan_en`` free, so the
+       model has the arcs of ``scan_en``, ``scan_in`` and the resets' test
+       paths
+   * - ``vwc_slice_ss.lib``, ``vwc_slice_tt.lib``, ``vwc_slice_ff.lib``
+     - both
+     - ``vwc_slice_func.sdc`` with ``test_mode`` and ``scan_en`` free
+
+The slice has one view a corner for both modes because the top's sign-off
+takes one Liberty file a corner for each macro. The slice's ``test_mode``
+drives no logic, and the top's case analysis of each mode reaches the slice's
+``scan_en`` pin, so ``func`` times the slice with ``scan_en`` at 0 and
+``shift`` times the ``scan_en`` arcs into every slice.
 
 Open items
 ----------

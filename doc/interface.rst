@@ -170,8 +170,9 @@ Top-level ports
 
 Every fabric output (``fab_valid``, ``fab_addr``, ``fab_data``, ``fab_be``,
 ``fab_last``, 325 bits) and ``exp_ready`` is driven straight from a flop.
-``fab_ready`` gates only the load of the fabric output registers and the chip
-enables of the egress read for the next beat.
+``fab_ready`` reaches only the enable of the fabric output registers' clock
+gate, ``fab_valid`` and the valid bit of the skid register. It reaches no macro
+pin.
 
 Export ingress
 --------------
@@ -198,15 +199,17 @@ selects (register ``FORMAT`` below):
    * - FP16
      - 1
      - 8 bytes
-     - 4 halves, x in bits 15:0 of the first dword, y in bits 31:16, z and w in the second dword
+     - 4 halves, x in bits 15:0 of the first dword, y in bits 31:16, z in
+       bits 15:0 and w in bits 31:16 of the second dword
    * - UNORM8
      - 2
      - 4 bytes
-     - 4 bytes, x in bits 7:0
+     - 4 bytes, x, y, z and w in bits 7:0, 15:8, 23:16 and 31:24
    * - SNORM8
      - 3
      - 4 bytes
-     - 4 bytes, two's complement, x in bits 7:0
+     - 4 bytes, two's complement, x, y, z and w in bits 7:0, 15:8, 23:16 and
+       31:24
 
 A record is size-aligned. The low dword address bits below the record size are
 ignored (bits 1:0 for FP32, bit 0 for FP16), so the record lands at the
@@ -240,8 +243,10 @@ status bit ``EPOCH_ERR``.
 
 A beat with ``exp_fence`` set closes the current epoch after its own records.
 The next beat belongs to the next epoch. A fence beat with an empty lane mask
-closes the epoch with no records of its own. A beat with an empty lane mask and
-no fence has no effect.
+closes the epoch with no records of its own. Right after a fence, such a beat
+opens an epoch with no records, which is open until every older epoch has
+closed and every slice has passed its fence token. A beat with an empty lane
+mask and no fence has no effect, and its ``exp_epoch`` is not checked.
 
 An epoch stays open from its first beat until its last line has left the
 fabric port. At most 15 epochs are open. ``exp_ready`` is held at 0 while 15
@@ -290,10 +295,11 @@ gives. Every byte written by a record is written, and no other.
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
-With ``fab_ready`` held at 1 and no other traffic, the first beat of a line is
-transferred at most 14 cycles after the transfer of the export beat that
-completes the line. FP16 records whose four lanes go to four different slices
-are taken at four a cycle, and lines leave at one every two cycles.
+With ``fab_ready`` held at 1 and no beat taken in the 100 cycles before, the
+first beat of a line is transferred at most 14 cycles after the transfer of the
+export beat that completes the line. FP16 records whose four lanes go to four
+different slices are taken at four a cycle, and lines leave at one every two
+cycles.
 
 APB port and registers
 ----------------------
@@ -303,7 +309,9 @@ completes in its first access cycle (``apb_pready`` is 1 in the access cycle
 that follows each setup cycle), and the response is driven from flops.
 ``apb_pslverr`` is 1 for an address that is not listed below, for an address
 with bits 1:0 not 0, and for a write to a read-only register. Such a write has no effect, and such a read returns 0.
-``apb_prdata`` is 0 outside a read access.
+``apb_prdata`` is 0 outside a read access. A setup cycle that ends at the 1st
+or 2nd ``pclk`` edge after ``presetn`` falls still drives its response in the
+next cycle.
 
 .. list-table::
    :header-rows: 1
@@ -354,7 +362,8 @@ with bits 1:0 not 0, and for a write to a read-only register. Such a write has n
      - meaning
    * - ``PENDING``
      - 1 from an APB write of a configuration register until the core has
-       taken the register set that holds it
+       taken the register set that holds it. It clears at most 16 ``pclk``
+       cycles after the last write while neither logic is in reset.
    * - ``LOADED``
      - 1 when the core holds the register set; 0 after a core reset until the
        register set has been sent to the core again
@@ -446,7 +455,9 @@ Core reset alone
 * ``exp_ready`` rises at most 4 cycles after the logic runs again.
 * The current epoch returns to 0, ``EPOCH_ERR`` and ``LOADED`` clear and the
   core's copy of the configuration returns to the reset values until the APB
-  side sends it again.
+  side sends it again. The core holds the register set again at most 20
+  ``pclk`` cycles after both logics run, and ``LOADED`` follows within the 40
+  ``pclk`` cycles of the status copies.
 * APB transfers go on normally throughout.
 
 APB reset alone
@@ -466,7 +477,9 @@ Everything returns to its reset state. The core takes no register set while
 ``presetn`` is low at the pin, from the 3rd ``clk`` edge after the pin falls up
 to the 3rd ``clk`` edge after it rises, so ``rst_n`` may rise before
 ``presetn``. After both release, the core loads the reset values of the
-register set, so ``LOADED`` reads 1.
+register set, so ``LOADED`` reads 1. The core holds the register set again at
+most 20 ``pclk`` cycles after both logics run, and ``LOADED`` follows within
+the 40 ``pclk`` cycles of the status copies.
 
 Scan test
 ---------
@@ -497,7 +510,10 @@ of the boundary, so they use a permission rule in place of a same-cycle ready.
    * - ``rst_n``
      - in
      - 1
-     - synchronous reset from the top's reset synchronizer, active low
+     - synchronous reset from the top's slice reset register, active low. The
+       slice registers it once, so its logic is reset from the ``clk`` edge
+       after the first edge that samples ``rst_n`` low, and runs from the edge
+       after the first that samples it high.
    * - ``cfg_spill``
      - in
      - 4

@@ -750,10 +750,8 @@ power-up until the pin value has passed through them.
 The top takes the core reset to the four slices through one more register, so
 that it crosses the spine from a flop, and each slice registers it again as it
 does with all its inputs. The slices' logic is therefore reset, and runs, two
-``clk`` edges later than the top's, and its reset lasts as long. The interface
-manual gives one edge for this offset, and the design review lists the
-difference as an open finding. While ``test_mode`` is 1 the register at the
-top is bypassed.
+``clk`` edges later than the top's, and its reset lasts as long. While
+``test_mode`` is 1 the register at the top is bypassed.
 
 No port accepts a transfer while the logic behind it is in reset. From the edge
 at which the top's logic is reset until it runs again, ``exp_ready`` and
