@@ -28,7 +28,11 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_64x256 */fak
 set_case_analysis 1 [get_ports test_mode]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# the hand-off timing views are written without drivers, because the chip drives these
+# pins with its own cells and a driver here would be counted into every arc of the view
+if {![info exists ::writing_timing_views] || !$::writing_timing_views} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 set core_reference [at_mean_arrival clk]

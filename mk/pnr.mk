@@ -90,21 +90,23 @@ $(PNR_SLICE)/3_2_dpl.odb: $(PNR_SLICE)/3_2_dpl.hash
 	$(call pnr_run,flow/place_detail.tcl,3_2_dpl,INPUT=$(PNR_SLICE)/3_1_gpl.odb OUTPUT=$@ \
 	  SDC=$(SLICE_SDC) TOP_LAYER=$(SLICE_TOP_LAYER) PATHS=$(PNR_SLICE)/reports/3_2_dpl_paths.txt)
 
-# slice views from the final layout, one session a corner
+# slice views from the final layout, one session a corner, with the test pins free
+SLICE_VIEW_MODE := TEST_PINS_FREE=1
+
 $(PNR_SLICE)/views.hash: $(PNR_SLICE)/6_final.odb pnr-inputs
-	$(call pnr_stamp,$< $(PNR_SLICE)/6_final.spef $(SLICE_SDC) flow/views.tcl $(PNR_SETUP),$(PNR_VT))
+	$(call pnr_stamp,$< $(PNR_SLICE)/6_final.spef $(SLICE_SDC) flow/views.tcl $(PNR_SETUP),$(PNR_VT) $(SLICE_VIEW_MODE))
 
 $(PNR_SLICE)/vwc_slice.lef $(PNR_SLICE)/vwc_slice_ss.lib &: $(PNR_SLICE)/views.hash
 	$(call pnr_run,flow/views.tcl,views_ss,INPUT=$(PNR_SLICE)/6_final.odb SPEF=$(PNR_SLICE)/6_final.spef \
-	  LEVEL=vwc_slice SDC=$(SLICE_SDC) CORNER=SS LIB=$(PNR_SLICE)/vwc_slice_ss.lib LEF=$(PNR_SLICE)/vwc_slice.lef)
+	  LEVEL=vwc_slice SDC=$(SLICE_SDC) $(SLICE_VIEW_MODE) CORNER=SS LIB=$(PNR_SLICE)/vwc_slice_ss.lib LEF=$(PNR_SLICE)/vwc_slice.lef)
 
 $(PNR_SLICE)/vwc_slice_tt.lib: $(PNR_SLICE)/views.hash
 	$(call pnr_run,flow/views.tcl,views_tt,INPUT=$(PNR_SLICE)/6_final.odb SPEF=$(PNR_SLICE)/6_final.spef \
-	  LEVEL=vwc_slice SDC=$(SLICE_SDC) CORNER=TT LIB=$@)
+	  LEVEL=vwc_slice SDC=$(SLICE_SDC) $(SLICE_VIEW_MODE) CORNER=TT LIB=$@)
 
 $(PNR_SLICE)/vwc_slice_ff.lib: $(PNR_SLICE)/views.hash
 	$(call pnr_run,flow/views.tcl,views_ff,INPUT=$(PNR_SLICE)/6_final.odb SPEF=$(PNR_SLICE)/6_final.spef \
-	  LEVEL=vwc_slice SDC=$(SLICE_SDC) CORNER=FF LIB=$@)
+	  LEVEL=vwc_slice SDC=$(SLICE_SDC) $(SLICE_VIEW_MODE) CORNER=FF LIB=$@)
 
 # top
 $(PNR_TOP)/2_1_floorplan.hash: $(PNR_TOP)/1_synth.v $(SLICE_LEF) pnr-inputs
@@ -126,12 +128,14 @@ $(PNR_TOP)/2_3_pdn.odb: $(PNR_TOP)/2_3_pdn.hash
 	$(call pnr_run,flow/pdn_top.tcl,2_3_pdn,INPUT=$(PNR_TOP)/2_2_scan.odb OUTPUT=$@ \
 	  BUMPS=$(PNR_TOP)/reports/bumps.csv)
 
+TOP_PORT_CLOCK_GATE := PORT_CLOCK_GATE=fab_ready:u_egress.u_out_gate.u_icg
+
 $(PNR_TOP)/3_1_gpl.hash: $(PNR_TOP)/2_3_pdn.odb $(SLICE_VIEWS) pnr-inputs
-	$(call pnr_stamp,$< $(SLICE_LEF) $(PNR_SLICE)/vwc_slice_ss.lib $(TOP_SDC) flow/place_global.tcl $(PNR_SETUP),$(PNR_VT) $(TOP_TOP_LAYER) $(TOP_DENSITY))
+	$(call pnr_stamp,$< $(SLICE_LEF) $(PNR_SLICE)/vwc_slice_ss.lib $(TOP_SDC) flow/place_global.tcl $(PNR_SETUP),$(PNR_VT) $(TOP_TOP_LAYER) $(TOP_DENSITY) $(TOP_PORT_CLOCK_GATE))
 
 $(PNR_TOP)/3_1_gpl.odb: $(PNR_TOP)/3_1_gpl.hash
 	$(call pnr_run,flow/place_global.tcl,3_1_gpl,INPUT=$(PNR_TOP)/2_3_pdn.odb OUTPUT=$@ $(TOP_BLOCK) \
-	  SDC=$(TOP_SDC) TOP_LAYER=$(TOP_TOP_LAYER) PLACE_DENSITY=$(TOP_DENSITY))
+	  SDC=$(TOP_SDC) TOP_LAYER=$(TOP_TOP_LAYER) PLACE_DENSITY=$(TOP_DENSITY) $(TOP_PORT_CLOCK_GATE))
 
 $(PNR_TOP)/3_2_dpl.hash: $(PNR_TOP)/3_1_gpl.odb pnr-inputs
 	$(call pnr_stamp,$< $(SLICE_LEF) $(PNR_SLICE)/vwc_slice_ss.lib $(TOP_SDC) flow/place_detail.tcl $(PNR_SETUP),$(PNR_VT) $(TOP_TOP_LAYER))
