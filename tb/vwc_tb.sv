@@ -254,6 +254,17 @@ module vwc_tb;
   longint       fab_class [1:6];
   bit           glitch_check;
 
+  // line rate watch
+  bit           rate_check;
+  int           rate_base_id;
+  int           rate_first_id;
+  int           rate_last_id;
+  int           rate_completes [int];
+  bit           rate_lines [logic [33:0]];
+  longint       rate_complete_cycle [$];
+  int           rate_due;
+  int           rate_started;
+
 
   // clocks: clk from +period_ns, pclk at 10 ns with its own phase
   initial begin
@@ -448,6 +459,9 @@ module vwc_tb;
     accepted_beats++;
     accepted_records += $countones(exp_lane_mask);
     accept_cycle[beat.id] = cycle;
+    if (rate_completes.exists(beat.id))
+      repeat (rate_completes[beat.id])
+        rate_complete_cycle.push_back(cycle);
     if (counting && beat.id == virus_start_beat) begin
       in_window = 1;
       exp_toggled = 0;
@@ -475,6 +489,8 @@ module vwc_tb;
       if (beat0_pending)
         error($sformatf("beat 0 of line %h follows beat 0 of line %h", line, beat0_line));
       beat0_pending = 1;
+      if (rate_lines.exists(line))
+        rate_started++;
       beat0_line = line;
       beat0_data = fab_data;
       beat0_enables = fab_be;
@@ -538,6 +554,17 @@ module vwc_tb;
       end
       fab_hold = fab_valid && !fab_ready && !in_reset;
       fab_held = {fab_addr, fab_data, fab_be, fab_last};
+      // a complete line is due at the fabric 14 cycles after its last record
+      if (rate_check && !in_reset) begin
+        while (rate_complete_cycle.size() > 0 && rate_complete_cycle[0] + 14 <= cycle) begin
+          void'(rate_complete_cycle.pop_front());
+          rate_due++;
+        end
+        if (!fab_valid && rate_due > rate_started)
+          error($sformatf("fabric idle with %0d complete lines waiting", rate_due - rate_started));
+        if (exp_valid && !exp_ready && presented_id >= rate_first_id && presented_id <= rate_last_id)
+          error($sformatf("beat %0d refused", presented_id - rate_base_id));
+      end
       if (fab_valid && fab_ready && !in_reset)
         take_fabric_beat();
       fabric_idle = fab_valid ? 0 : fabric_idle + 1;
@@ -2489,6 +2516,116 @@ module vwc_tb;
     finish_run();
   endtask
 
+  // four lanes to four slices at one record a cycle each, lane i delayed by i * stagger records, from
+  // cycle parity `parity`. Between the warm-up and the end of the full-rate part every beat is taken and
+  // a complete line never waits on an idle fabric port. The virus tail completes a line in every slice
+  // every two beats, which is more than the fabric takes, so it is not judged.
+  task automatic line_rate_run(bit virus, int stagger, int parity, int run);
+    localparam int LINES = 20;
+    localparam int GROUPS = 24;
+    localparam int DELAY = 12;
+    int          early_record [6] = '{0, 4, 1, 5, 2, 6};
+    logic [37:0] record_address [4][$];
+    bit          record_completes [4][$];
+    int          length;
+    int          total;
+    int          warm;
+    int          regular;
+    logic [33:0] base;
+
+    // record sequence of each lane
+    base = 34'h2_0000_0000 | (34'(run) << 24) | (34'(random_below(4096)) << 2);
+    for (int slice = 0; slice < 4; slice++) begin
+      if (!virus)
+        for (int n = 0; n < LINES; n++) begin
+          logic [33:0] line;
+          line = line_at(slice, random_below(1 << 18), run * 64 + n);
+          for (int k = 0; k < 8; k++) begin
+            record_address[slice].push_back(dword_at(line, 2 * k));
+            record_completes[slice].push_back(k == 7);
+          end
+        end
+      else
+        for (int group = 0; group < GROUPS + DELAY; group++)
+          for (int position = 0; position < 8; position++) begin
+            int record;
+            int line_index;
+            if (position < 6 && group >= GROUPS)
+              continue;
+            record = position < 6 ? early_record[position] : position == 6 ? 3 : 7;
+            line_index = position < 6 ? group + DELAY : group;
+            record_address[slice].push_back(dword_at(base + (34'(line_index) << 2) + 34'(slice), 2 * record));
+            record_completes[slice].push_back(record == 7 && line_index >= DELAY);
+          end
+    end
+
+    // beats, from the chosen cycle parity
+    while (cycle % 2 != parity)
+      @(posedge clk);
+    warm = virus ? (DELAY + 4) * 8 : 32;
+    regular = virus ? GROUPS * 8 : LINES * 8;
+    rate_base_id = beat_count;
+    rate_first_id = beat_count + warm;
+    rate_last_id = beat_count + regular - 1;
+    rate_due = 0;
+    rate_started = 0;
+    rate_lines.delete();
+    rate_complete_cycle.delete();
+    total = 0;
+    length = record_address[0].size() + 3 * stagger;
+    for (int j = 0; j < length; j++) begin
+      logic [3:0]   mask;
+      logic [151:0] address;
+      logic [511:0] data;
+      int           completes;
+      int           id;
+      mask = 0;
+      address = 0;
+      data = 0;
+      completes = 0;
+      for (int slice = 0; slice < 4; slice++) begin
+        int element;
+        element = j - slice * stagger;
+        if (element < 0 || element >= record_address[slice].size())
+          continue;
+        mask[slice] = 1;
+        address[38*slice +: 38] = record_address[slice][element];
+        data[128*slice +: 128] = {4{record_address[slice][element][3] ? VIRUS_HIGH : VIRUS_LOW}};
+        if (record_completes[slice][element] && j >= warm && j < regular) begin
+          completes++;
+          rate_lines[record_address[slice][element][37:4]] = 1;
+        end
+      end
+      id = virus ? queue_raw(mask, address, FP16_ENTRY, data, 0) : queue_beat(mask, address, FP16_ENTRY, 0);
+      if (completes > 0)
+        rate_completes[id] = completes;
+      total += completes;
+    end
+    rate_check = 1;
+
+    wait_queue_empty();
+    while (rate_started < total && cycle < cycle_limit)
+      @(posedge clk);
+    rate_check = 0;
+    if (errors > 0)
+      $display("line rate: %s, stagger %0d, parity %0d: %0d errors so far", virus ? "virus" : "stream", stagger,
+               parity, errors);
+    drain();
+  endtask
+
+  task automatic test_line_rate();
+    int run;
+    gap_percent = 0;
+    glitch_check = 0;
+    fab_ready_mode = 1;
+    run = 0;
+    for (int virus = 0; virus < 2; virus++)
+      for (int stagger = 0; stagger < 4; stagger++)
+        for (int parity = 0; parity < 2; parity++)
+          line_rate_run(virus, stagger, parity, run++);
+    finish_run();
+  endtask
+
   task automatic test_review();
     logic [33:0] line;
     fab_ready_mode = 1;
@@ -2836,6 +2973,7 @@ module vwc_tb;
       "capacity": test_capacity();
       "fence_storm": test_fence_storm();
       "review": test_review();
+      "line_rate": test_line_rate();
       default: begin
         error($sformatf("no test named %s", test_name));
         verdict();
