@@ -569,11 +569,11 @@ Each slice's eviction port ends at the top in a receive buffer of two entries
 (parameter ``DEPTH`` of ``vwc_egress_rx``), which the port writes directly.
 Because a permission in cycle t allows a transfer in t+2, the buffer drives
 ``evict_ready`` only while it has an entry for what it holds and for the two
-permissions in flight. Two entries carry a slice at one beat every two cycles,
-or two beats in three cycles where a beat can leave in the cycle in which it
-arrives. That is enough, because the admission takes at most one beat a cycle
-from all four slices together and a slice at full rate sends a line every
-eight cycles.
+permissions in flight. Two entries hold one line. They carry a slice at one
+beat every two cycles, or two beats in three cycles where a beat can leave in
+the cycle in which it arrives, and a slice at full rate sends a line every
+eight cycles. The beats of one line can therefore arrive two cycles apart,
+which the admission allows for as described below.
 
 The evictions of ``u_slice0`` and ``u_slice2`` are merged by a pair arbiter
 west of the middle of the spine, so that one eviction bus crosses its middle.
@@ -612,9 +612,13 @@ direct slice's receive buffer therefore never holds up an older one.
 At full rate the meta macro is accessed in each cycle, one write and one read a
 line, and the egress therefore runs on a two-cycle phase from reset. Beat 0 and
 the meta word of a new line are written in the odd cycles of the phase and read
-in the even ones, and beat 1 the other way round. No macro is ever read and
-written in one cycle, and a line is admitted once every two cycles, which is
-the full rate.
+in the even ones, and beat 1 the other way round. Beat 1 of a line is written
+in the first even cycle in which it is at its source, and no other line is
+admitted before it. A line of a direct slice is therefore admitted only once
+both of its beats are in the receive buffer, so that its beat 1 is written in
+the cycle after its beat 0 whichever cycle of the phase each beat arrived in.
+No macro is ever read and written in one cycle, and a line is admitted once
+every two cycles, which is the full rate.
 
 Lines leave oldest epoch first and, within an epoch, in order of admission.
 For that the admission links each line into a list of its epoch, one list per
@@ -1483,6 +1487,15 @@ port. It holds the following runs, which take at most 40 s together.
    * - ``+test=review``
      - the failing case of each review finding as a directed sequence
      - memory image and the order rules
+   * - ``+test=line_rate``
+     - FP16 records at four a cycle, one lane to each slice, as runs of
+       random lines and as the virus pattern at other base addresses, each
+       started at both cycle parities, with the four slices completing lines
+       in the same cycle and staggered by one to three records
+     - after four lines of each slice, every beat taken and no idle fabric
+       cycle while a line completed 14 or more cycles ago waits; the virus
+       tail, which completes lines faster than the fabric takes them, is not
+       judged
 
 Every counterexample of the protocol models becomes a directed sequence in
 ``+test=review``. The run that covers each finding is listed in the design

@@ -36,16 +36,18 @@ module vwc_egress (
   localparam int ADDR_LSB  = 256;
 
   // receive buffers
-  // two entries carry a slice at two beats in three cycles where a beat can
-  // leave in the cycle it arrives, as at the pair arbiter, and at one beat in
-  // two cycles elsewhere. That is enough, because the admission takes one beat
-  // a cycle from all four slices, and a slice at full rate sends a line every
-  // eight cycles.
+  // two entries hold one line. They carry a slice at two beats in three cycles
+  // where a beat can leave in the cycle it arrives, as at the pair arbiter, and
+  // at one beat in two cycles elsewhere, while a slice at full rate sends a
+  // line every eight cycles.
   localparam int RX_DEPTH = 2;
 
   logic [3:0]                rx_valid;
   logic [3:0][WORD_BITS-1:0] rx_word;
   logic [3:0]                rx_pop;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0]                rx_next_valid;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // the buffers of u_slice0 and u_slice2 pass an arriving word straight to
   // the pair arbiter, whose bus register then stands in for their own
@@ -63,6 +65,7 @@ module vwc_egress (
       .ready      (evict_ready[s]),
       .head_valid (rx_valid[s]),
       .head_word  (rx_word[s]),
+      .next_valid (rx_next_valid[s]),
       .pop        (rx_pop[s])
     );
   end
@@ -233,9 +236,12 @@ module vwc_egress (
       pass_near[0] = 1'b0;
       pass_ok[0]   = 1'b0;
     end
+    // the two beats of a direct slice's line can arrive two cycles apart, so
+    // the line is admitted only once both are in its buffer, and beat 1 is
+    // then there for the next cycle's write whatever the phase of its arrival
     first_ok[0] = src_valid[0] && !src_fence[0] && (pair_reserved || unreserved != 8'd0);
-    first_ok[1] = src_valid[1] && !src_fence[1] && (src_oldest[1] ? unreserved != 8'd0 : younger_room);
-    first_ok[2] = src_valid[2] && !src_fence[2] && (src_oldest[2] ? unreserved != 8'd0 : younger_room);
+    first_ok[1] = rx_next_valid[1] && !src_fence[1] && (src_oldest[1] ? unreserved != 8'd0 : younger_room);
+    first_ok[2] = rx_next_valid[3] && !src_fence[2] && (src_oldest[2] ? unreserved != 8'd0 : younger_room);
     for (int k = 0; k < 3; k++) begin
       if (pass_near[k] || (pass_lock && pass_source == 2'(k))) begin
         first_ok[k] = 1'b0;

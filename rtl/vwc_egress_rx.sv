@@ -13,6 +13,7 @@ module vwc_egress_rx #(
 
   output logic             head_valid,
   output logic [WIDTH-1:0] head_word,
+  output logic             next_valid,
   input  logic             pop
 );
 
@@ -30,6 +31,7 @@ module vwc_egress_rx #(
   // cycle, and the copy written into the entry is skipped by the read pointer
   assign head_valid = count != 3'd0 || (PASS && in_valid);
   assign head_word  = (PASS && count == 3'd0) ? in_word : entry[read_ptr];
+  assign next_valid = count >= 3'd2;
   assign count_next = count + {2'b00, in_valid} - {2'b00, pop};
 
   // a ready in cycle t allows a transfer in t+2, so the transfers allowed by
