@@ -253,6 +253,7 @@ module vwc_tb;
   longint       fab_coupling;
   longint       fab_class [1:6];
   bit           glitch_check;
+  bit           pclk_stopped;
 
 
   // clocks: clk from +period_ns, pclk at 10 ns with its own phase
@@ -273,7 +274,7 @@ module vwc_tb;
     pclk = 0;
     #3.217;
     forever begin
-      pclk = 1;
+      pclk = !pclk_stopped;
       #5.0;
       pclk = 0;
       #5.0;
@@ -2489,6 +2490,90 @@ module vwc_tb;
     finish_run();
   endtask
 
+  // held beats keep the kinds of their take: fill until the ingress holds one
+  // beat of each of entries 0 and 1, then change both kinds (or reload them
+  // after a core reset) before the fabric runs again
+  task automatic fill_format_pair(logic [33:0] base);
+    int stalled;
+    int count;
+    fab_ready_mode = 0;
+    driver_hold = 0;
+    stalled = 0;
+    count = 0;
+    while (stalled < 200) begin
+      while (beat_queue.size() < 4) begin
+        logic [33:0] line;
+        line = base + 34'(count);
+        void'(queue_beat(4'hf, lanes(dword_at(line, 0), dword_at(line, 4), dword_at(line, 8), dword_at(line, 12)),
+                         3'(count % 2), 0));
+        count++;
+      end
+      @(posedge clk);
+      stalled = exp_ready ? 0 : stalled + 1;
+    end
+    withdraw_beats();
+  endtask
+
+  task automatic release_format_pair();
+    driver_hold = 0;
+    fab_ready_mode = 1;
+    drain();
+  endtask
+
+  task automatic test_format_take();
+    kind_t pairs [12][2];
+    int    count;
+
+    count = 0;
+    for (int from = 0; from < 4; from++)
+      for (int to = 0; to < 4; to++)
+        if (from != to) begin
+          pairs[count] = '{kind_t'(from), kind_t'(to)};
+          count++;
+        end
+
+    // entry 0 takes pair k and entry 1 pair k + 5, so both see all twelve
+    for (int k = 0; k < 12; k++) begin
+      int other;
+      other = (k + 5) % 12;
+      apb_write(FORMAT_OFFSET, 32'(pairs[k][0]));
+      apb_write(FORMAT_OFFSET + 12'h4, 32'(pairs[other][0]));
+      wait_loaded();
+      fill_format_pair(34'(k + 1) << 24);
+      apb_write(FORMAT_OFFSET, 32'(pairs[k][1]));
+      apb_write(FORMAT_OFFSET + 12'h4, 32'(pairs[other][1]));
+      wait_loaded();
+      release_format_pair();
+    end
+
+    // a core reset with pclk stopped, so that the core holds the reset kinds
+    // until pclk runs again and the reload of SNORM8 and UNORM8 arrives
+    apb_write(FORMAT_OFFSET, 32'(KIND_SNORM8));
+    apb_write(FORMAT_OFFSET + 12'h4, 32'(KIND_UNORM8));
+    wait_loaded();
+    wait_cycles(20);
+    pclk_stopped = 1;
+    wait_cycles(20);
+    pulse_core_reset();
+    while (!core_stage2)
+      @(posedge clk);
+    for (int i = 0; i < 8; i++)
+      core_changing[i] = 0;
+    config_version++;
+    fill_format_pair(34'd13 << 24);
+    for (int i = 0; i < 8; i++)
+      if (kind_t'(apb_format[i]) != core_kind[i]) begin
+        core_changing[i] = 1;
+        core_next[i] = kind_t'(apb_format[i]);
+        core_transition[i] = ++transition_count;
+      end
+    pclk_stopped = 0;
+    status_settles = $realtime + 400.0;
+    wait_loaded();
+    release_format_pair();
+    finish_run();
+  endtask
+
   task automatic test_review();
     logic [33:0] line;
     fab_ready_mode = 1;
@@ -2820,6 +2905,7 @@ module vwc_tb;
       "apb": cycle_limit = 90000;
       "reset": cycle_limit = 90000;
       "capacity": cycle_limit = 120000;
+      "format_take": cycle_limit = 90000;
       default: cycle_limit = 60000;
     endcase
 
@@ -2836,6 +2922,7 @@ module vwc_tb;
       "capacity": test_capacity();
       "fence_storm": test_fence_storm();
       "review": test_review();
+      "format_take": test_format_take();
       default: begin
         error($sformatf("no test named %s", test_name));
         verdict();
