@@ -386,7 +386,8 @@ the next bundle. The core never takes a mix of two bundles.
    * - register
      - takes effect in the core
    * - ``FORMAT``
-     - at a beat boundary: every beat uses one format table, the old or the new
+     - at a beat boundary: every beat is converted by the format table that the
+       core holds in the cycle in which the beat is taken, the old or the new
    * - ``HASH0``, ``HASH1``
      - at the start of the next epoch; at once if the current epoch has taken no
        beat yet

@@ -126,10 +126,12 @@ Data flow
 ---------
 
 A beat taken at the export port passes the ingress skid buffer and enters the
-pack unit. For each lane whose bit is set in ``exp_lane_mask``, the pack unit
-converts the four components by the format-table entry that ``exp_format``
-selects. The result is a record of 16 bytes (FP32), 8 bytes (FP16) or 4 bytes
-(UNORM8 or SNORM8) at its size-aligned dword address. The conversions are
+pack unit. The ingress looks up the conversion kind of the format-table entry
+that ``exp_format`` selects in the cycle in which it takes the beat, and the
+beat carries that kind with it. For each lane whose bit is set in
+``exp_lane_mask``, the pack unit converts the four components by that kind.
+The result is a record of 16 bytes (FP32), 8 bytes (FP16) or 4 bytes (UNORM8
+or SNORM8) at its size-aligned dword address. The conversions are
 those of the interface manual.
 
 The steering crossbar computes each record's slice index from its line address
@@ -497,7 +499,9 @@ less when the fence unit closes one. It holds ``exp_ready`` at 0 while 15
 epochs are open and the current one has been fenced, and while the skid
 buffer is full because the pack unit cannot take a beat. A beat with no lane
 and no fence is taken and dropped here. Each beat leaves the ingress with the
-block's own epoch label, whatever ``exp_epoch`` said.
+block's own epoch label, whatever ``exp_epoch`` said, and with the conversion
+kind looked up when it was taken, so a format table that the core takes while
+the beat waits in the skid buffer does not change its conversion.
 
 Pack
 ~~~~
@@ -1483,6 +1487,12 @@ port. It holds the following runs, which take at most 40 s together.
    * - ``+test=review``
      - the failing case of each review finding as a directed sequence
      - memory image and the order rules
+   * - ``+test=format_take``
+     - ``fab_ready`` held at 0 until the ingress holds a beat of format entries
+       0 and 1, then each kind of both entries changed to each other kind
+       over APB before ``fab_ready`` rises; last, a core reset with ``pclk``
+       stopped through the fill, so that the reload arrives while beats are held
+     - every beat converted by the kinds held when it was taken
 
 Every counterexample of the protocol models becomes a directed sequence in
 ``+test=review``. The run that covers each finding is listed in the design

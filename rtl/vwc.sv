@@ -144,7 +144,7 @@ module vwc (
   logic [3:0]   beat_lane_mask;
   logic [511:0] beat_data;
   logic [151:0] beat_addr;
-  logic [2:0]   beat_format;
+  logic [1:0]   beat_kind;
   logic         beat_fence;
   logic [3:0]   beat_epoch;
   logic         epoch_retire;
@@ -153,6 +153,7 @@ module vwc (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
+    .cfg_kind      (cfg_kind),
     .exp_valid     (exp_valid),
     .exp_ready     (exp_ready),
     .exp_lane_mask (exp_lane_mask),
@@ -166,7 +167,7 @@ module vwc (
     .out_lane_mask (beat_lane_mask),
     .out_data      (beat_data),
     .out_addr      (beat_addr),
-    .out_format    (beat_format),
+    .out_kind      (beat_kind),
     .out_fence     (beat_fence),
     .out_epoch     (beat_epoch),
     .epoch_retire  (epoch_retire),
@@ -187,13 +188,12 @@ module vwc (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
-    .cfg_kind      (cfg_kind),
     .in_valid      (beat_valid),
     .in_take       (beat_take),
     .in_lane_mask  (beat_lane_mask),
     .in_data       (beat_data),
     .in_addr       (beat_addr),
-    .in_format     (beat_format),
+    .in_kind       (beat_kind),
     .in_fence      (beat_fence),
     .in_epoch      (beat_epoch),
     .out_valid     (pack_valid),

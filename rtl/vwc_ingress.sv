@@ -2,6 +2,7 @@ module vwc_ingress (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic [15:0]  cfg_kind,
 
   input  logic         exp_valid,
   output logic         exp_ready,
@@ -17,7 +18,7 @@ module vwc_ingress (
   output logic [3:0]   out_lane_mask,
   output logic [511:0] out_data,
   output logic [151:0] out_addr,
-  output logic [2:0]   out_format,
+  output logic [1:0]   out_kind,
   output logic         out_fence,
   output logic [3:0]   out_epoch,
 
@@ -26,10 +27,11 @@ module vwc_ingress (
 );
 
   // beat fields as one word
-  localparam int BEAT_BITS = 4 + 512 + 152 + 3 + 1 + 4;
+  localparam int BEAT_BITS = 4 + 512 + 152 + 2 + 1 + 4;
 
   logic                 transfer;
   logic                 effective;
+  logic [1:0]           in_kind;
   logic [BEAT_BITS-1:0] in_beat;
 
   assign transfer  = exp_valid && exp_ready;
@@ -68,9 +70,13 @@ module vwc_ingress (
     end
   end
 
+  // the conversion kind is looked up as the beat is taken and travels with it,
+  // so that a format table taken by the core later never reaches a held beat
+  assign in_kind = cfg_kind[2*exp_format +: 2];
+
   // a beat with no lane and no fence is taken and dropped here, and a kept
   // beat carries the block's own epoch label in place of the producer's
-  assign in_beat = {exp_lane_mask, exp_data, exp_addr, exp_format, exp_fence, current_epoch};
+  assign in_beat = {exp_lane_mask, exp_data, exp_addr, in_kind, exp_fence, current_epoch};
 
   // skid buffer
   logic                 head_valid;
@@ -141,6 +147,6 @@ module vwc_ingress (
   end
 
   assign out_valid = head_valid;
-  assign {out_lane_mask, out_data, out_addr, out_format, out_fence, out_epoch} = head_beat;
+  assign {out_lane_mask, out_data, out_addr, out_kind, out_fence, out_epoch} = head_beat;
 
 endmodule

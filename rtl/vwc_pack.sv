@@ -2,14 +2,13 @@ module vwc_pack (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
-  input  logic [15:0]  cfg_kind,
 
   input  logic         in_valid,
   output logic         in_take,
   input  logic [3:0]   in_lane_mask,
   input  logic [511:0] in_data,
   input  logic [151:0] in_addr,
-  input  logic [2:0]   in_format,
+  input  logic [1:0]   in_kind,
   input  logic         in_fence,
   input  logic [3:0]   in_epoch,
 
@@ -49,15 +48,11 @@ module vwc_pack (
     .gclk    (stage1_clk)
   );
 
-  // format table lookup, once a beat
-  logic [1:0] kind_in;
   logic [1:0] mid_kind;
-
-  assign kind_in = cfg_kind[2*in_format +: 2];
 
   always_ff @(posedge stage1_clk) begin
     out_lane_mask <= in_lane_mask;
-    mid_kind      <= kind_in;
+    mid_kind      <= in_kind;
     out_fence     <= in_fence;
     out_epoch     <= in_epoch;
   end
@@ -69,7 +64,7 @@ module vwc_pack (
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     vwc_pack_lane u_lane (
       .stage1_clk (stage1_clk),
-      .kind_in    (kind_in),
+      .kind_in    (in_kind),
       .lane_live  (in_lane_mask[lane]),
       .data_in    (in_data[128*lane +: 128]),
       .addr_in    (in_addr[38*lane +: 38]),
