@@ -38,7 +38,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=formats", "+test=random +seed=1", "+test=random +seed=2", "+test=virus", "+test=latency", "+test=reset", "+test=apb", "+test=epoch_wrap", "+test=capacity", "+test=fence_storm", "+test=review"]
+    "plusargs": ["+test=formats", "+test=random +seed=1", "+test=random +seed=2", "+test=virus", "+test=latency", "+test=reset", "+test=apb", "+test=epoch_wrap", "+test=capacity", "+test=fence_storm", "+test=review", "+test=token_permission"]
   },
   "spec": "doc/specification.rst",
   "model": "model/vwc_ref.sv",

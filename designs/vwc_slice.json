@@ -43,7 +43,7 @@
     "data": [],
     "seconds": 40,
     "instance": "dut.u_slice0",
-    "plusargs": ["+test=formats", "+test=random +seed=1", "+test=random +seed=2", "+test=virus", "+test=latency", "+test=reset", "+test=apb", "+test=epoch_wrap", "+test=capacity", "+test=fence_storm", "+test=review"]
+    "plusargs": ["+test=formats", "+test=random +seed=1", "+test=random +seed=2", "+test=virus", "+test=latency", "+test=reset", "+test=apb", "+test=epoch_wrap", "+test=capacity", "+test=fence_storm", "+test=review", "+test=token_permission"]
   },
   "spec": "doc/specification.rst",
   "model": "model/vwc_ref.sv",

@@ -97,6 +97,50 @@ module vwc_tb;
     .scan_out      (scan_out)
   );
 
+  // a merge slice on its own ports, held in reset outside its test
+  logic         lone_rst_n;
+  logic         lone_rec_valid;
+  logic         lone_rec_ready;
+  logic [37:0]  lone_rec_addr;
+  logic [127:0] lone_rec_data;
+  logic [1:0]   lone_rec_size;
+  logic [3:0]   lone_rec_epoch;
+  logic         lone_rec_fence;
+  logic         lone_evict_valid;
+  logic         lone_evict_ready;
+  logic [33:0]  lone_evict_addr;
+  logic [255:0] lone_evict_data;
+  logic [15:0]  lone_evict_mask;
+  logic [3:0]   lone_evict_epoch;
+  logic         lone_evict_last;
+  logic         lone_evict_fence;
+  logic [7:0]   lone_scan_out;
+
+  vwc_slice u_lone_slice (
+    .clk         (clk),
+    .rst_n       (lone_rst_n),
+    .cfg_spill   (4'd2),
+    .rec_valid   (lone_rec_valid),
+    .rec_ready   (lone_rec_ready),
+    .rec_addr    (lone_rec_addr),
+    .rec_data    (lone_rec_data),
+    .rec_size    (lone_rec_size),
+    .rec_epoch   (lone_rec_epoch),
+    .rec_fence   (lone_rec_fence),
+    .evict_valid (lone_evict_valid),
+    .evict_ready (lone_evict_ready),
+    .evict_addr  (lone_evict_addr),
+    .evict_data  (lone_evict_data),
+    .evict_mask  (lone_evict_mask),
+    .evict_epoch (lone_evict_epoch),
+    .evict_last  (lone_evict_last),
+    .evict_fence (lone_evict_fence),
+    .test_mode   (1'b0),
+    .scan_en     (1'b0),
+    .scan_in     (8'h00),
+    .scan_out    (lone_scan_out)
+  );
+
   // random numbers, independent of the simulator's seed
   longint unsigned random_state;
 
@@ -2489,6 +2533,154 @@ module vwc_tb;
     finish_run();
   endtask
 
+  // lone slice driver and checks
+  localparam int LONE_EPOCHS = 5;
+
+  bit lone_start;
+  bit lone_active;
+  bit lone_done;
+  int lone_period;
+  int lone_phase;
+  int lone_cycle;
+  bit lone_granted [4];
+  bit lone_rec_permit;
+  int lone_sent;
+  int lone_received;
+  int lone_quiet;
+  int lone_tail;
+
+  function automatic logic [33:0] lone_line(int epoch);
+    return line_at(0, 9 + epoch, epoch);
+  endfunction
+
+  function automatic logic [31:0] lone_dword(int epoch, int dword);
+    return 32'(epoch + 1) * 32'h0101_0101 ^ 32'(dword) * 32'h1357_9bdf;
+  endfunction
+
+  function automatic string lone_transfer_name(int index);
+    int epoch;
+    epoch = index / 3;
+    case (index % 3)
+      0: return $sformatf("beat 0 of epoch %0d's line", epoch);
+      1: return $sformatf("beat 1 of epoch %0d's line", epoch);
+      default: return $sformatf("fence token of epoch %0d", epoch);
+    endcase
+  endfunction
+
+  function automatic void lone_check_transfer();
+    int epoch;
+    int part;
+    bit wrong;
+    logic [255:0] data;
+    string seen;
+    epoch = lone_received / 3;
+    part = lone_received % 3;
+    for (int d = 0; d < 8; d++)
+      data[32*d +: 32] = lone_dword(epoch, 8 * part + d);
+    if (part == 2)
+      wrong = !lone_evict_fence || !lone_evict_last || lone_evict_epoch != 4'(epoch);
+    else
+      wrong = lone_evict_fence || lone_evict_last != part[0] || lone_evict_epoch != 4'(epoch) ||
+              lone_evict_addr != lone_line(epoch) || lone_evict_mask != 16'hffff || lone_evict_data != data;
+    if (wrong || lone_received >= 3 * LONE_EPOCHS) begin
+      seen = lone_evict_fence ? $sformatf("a fence token of epoch %0d", lone_evict_epoch) :
+             $sformatf("a beat of line %h epoch %0d with last %0d", lone_evict_addr, lone_evict_epoch, lone_evict_last);
+      error($sformatf("slice order: %s where %s was due (evict_ready one cycle in %0d, phase %0d)", seen,
+                      lone_received < 3 * LONE_EPOCHS ? lone_transfer_name(lone_received) : "nothing",
+                      lone_period, lone_phase));
+      lone_done = 1;
+    end
+  endfunction
+
+  // Records and tokens follow the handshake rule of the interface manual, and
+  // evict_ready is 1 in every cycle whose number from the reset release is the
+  // phase modulo the period.
+  always @(posedge clk) begin
+    if (lone_start && !lone_done && !lone_active) begin
+      lone_active = 1;
+      lone_cycle = -1;
+      lone_rec_permit = 0;
+      lone_sent = 0;
+      lone_received = 0;
+      lone_quiet = 0;
+      lone_tail = 0;
+      for (int k = 0; k < 4; k++)
+        lone_granted[k] = 0;
+    end
+
+    if (lone_active && !lone_done) begin
+      int item;
+      int epoch;
+      bit ready;
+      lone_cycle++;
+
+      // transfer of the previous cycle
+      if (lone_cycle > 0 && lone_evict_valid) begin
+        if (lone_cycle < 3 || !lone_granted[(lone_cycle - 3) % 4])
+          error($sformatf("evict_valid without evict_ready two cycles before (one cycle in %0d, phase %0d)",
+                          lone_period, lone_phase));
+        lone_check_transfer();
+        lone_received++;
+        lone_quiet = 0;
+      end else
+        lone_quiet++;
+      if (lone_received < 3 * LONE_EPOCHS && lone_quiet > 16 * lone_period + 64) begin
+        error($sformatf("%s did not leave within %0d cycles, with evict_ready one cycle in %0d at phase %0d",
+                        lone_transfer_name(lone_received), lone_quiet - 1, lone_period, lone_phase));
+        lone_done = 1;
+      end
+      if (lone_received == 3 * LONE_EPOCHS) begin
+        lone_tail++;
+        if (lone_tail > 4 * lone_period + 16)
+          lone_done = 1;
+      end
+
+      // permission
+      ready = lone_cycle % lone_period == lone_phase;
+      lone_granted[lone_cycle % 4] = ready;
+      lone_evict_ready <= ready;
+
+      // four 16-byte records of one line, then its epoch's fence token
+      item = lone_sent;
+      epoch = item / 5;
+      if (lone_rec_permit && item < 5 * LONE_EPOCHS) begin
+        lone_rec_valid <= 1;
+        lone_rec_epoch <= 4'(epoch);
+        lone_rec_size <= 2'd2;
+        lone_rec_fence <= item % 5 == 4;
+        lone_rec_addr <= item % 5 == 4 ? '0 : dword_at(lone_line(epoch), 4 * (item % 5));
+        for (int d = 0; d < 4; d++)
+          lone_rec_data[32*d +: 32] <= item % 5 == 4 ? '0 : lone_dword(epoch, 4 * (item % 5) + d);
+        lone_sent++;
+      end else
+        lone_rec_valid <= 0;
+      lone_rec_permit = lone_cycle > 0 && lone_rec_ready;
+      lone_rst_n <= 1;
+    end else begin
+      lone_active = 0;
+      lone_rst_n <= 0;
+      lone_rec_valid <= 0;
+      lone_evict_ready <= 0;
+    end
+  end
+
+  // every period of evict_ready from 2 to 8 at every phase, from a reset of the slice
+  task automatic test_token_permission();
+    for (int period = 2; period <= 8; period++)
+      for (int phase = 0; phase < period; phase++) begin
+        lone_period = period;
+        lone_phase = phase;
+        lone_done = 0;
+        wait_cycles(10);
+        lone_start = 1;
+        while (!lone_done)
+          @(posedge clk);
+        lone_start = 0;
+      end
+    wait_cycles(10);
+    finish_run();
+  endtask
+
   task automatic test_review();
     logic [33:0] line;
     fab_ready_mode = 1;
@@ -2805,6 +2997,17 @@ module vwc_tb;
       core_kind[i] = kind_t'(i % 4);
       core_changing[i] = 0;
     end
+    lone_rst_n = 0;
+    lone_rec_valid = 0;
+    lone_rec_addr = 0;
+    lone_rec_data = 0;
+    lone_rec_size = 0;
+    lone_rec_epoch = 0;
+    lone_rec_fence = 0;
+    lone_evict_ready = 0;
+    lone_start = 0;
+    lone_active = 0;
+    lone_done = 0;
     apb_reset_inside();
     status_settles = 0;
     model = new();
@@ -2836,6 +3039,7 @@ module vwc_tb;
       "capacity": test_capacity();
       "fence_storm": test_fence_storm();
       "review": test_review();
+      "token_permission": test_token_permission();
       default: begin
         error($sformatf("no test named %s", test_name));
         verdict();
