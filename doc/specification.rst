@@ -479,7 +479,10 @@ flush once the compare stage is empty. The flush has three phases.
    on the tag and data macros. Younger records go on meanwhile, but none of
    them completes a line or evicts a younger line, and none of the younger
    entries leaves.
-#. When the eviction unit is empty, the slice sends ``evict_fence`` for e.
+#. When the eviction unit is empty, the slice sends ``evict_fence`` for e at
+   the next permission. The token does not wait for the compare stage, because
+   a put of a younger epoch there can neither complete nor evict a line until
+   the token has left. Such a put is issued again until then.
 
 Until then the slice presents no line younger than e. Each slice therefore
 presents its lines in epoch order.
@@ -1483,6 +1486,15 @@ port. It holds the following runs, which take at most 40 s together.
    * - ``+test=review``
      - the failing case of each review finding as a directed sequence
      - memory image and the order rules
+   * - ``+test=token_permission``
+     - a second merge slice of the testbench on its own ports, with
+       ``cfg_spill`` 2 and ``evict_ready`` 1 one cycle in N for N = 2 to 8 at
+       every phase, records sent at their own permissions: for each of five
+       epochs the four 16-byte records of one line, then the epoch's fence
+       token
+     - every line of epoch e, then its token, before any younger line, each
+       transfer within 16 N + 64 cycles of the last, line data and mask, the
+       permission rule at the eviction port
 
 Every counterexample of the protocol models becomes a directed sequence in
 ``+test=review``. The run that covers each finding is listed in the design

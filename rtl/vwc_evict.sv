@@ -153,7 +153,10 @@ module vwc_evict (
   assign flush_start = fence_state == FENCE_IDLE && head_valid && head_fence && !pipe_busy;
   assign fence_pop = fence_state == FENCE_DRAIN && !flush_entries;
   assign walk_active = fence_state == FENCE_WALK && !walk_done;
-  assign token_go = fence_state == FENCE_TOKEN && line_state == LINE_EMPTY && !pend_valid && !data_busy && permit;
+  // The token does not wait for the compare stage, where a retried put of the
+  // next epoch can sit at every permission. That put can neither complete nor
+  // evict a line while flushing is 1.
+  assign token_go = fence_state == FENCE_TOKEN && line_state == LINE_EMPTY && !pend_valid && permit;
 
   // the flush flag has its own flop, because every send and compare decision reads it
   always_ff @(posedge clk) begin
