@@ -2673,7 +2673,7 @@ module vwc_tb;
         lone_done = 0;
         wait_cycles(10);
         lone_start = 1;
-        while (!lone_done)
+        while (!lone_done || lone_active)
           @(posedge clk);
         lone_start = 0;
       end
