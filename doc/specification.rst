@@ -481,7 +481,10 @@ flush once the compare stage is empty. The flush has three phases.
    on the tag and data macros. Younger records go on meanwhile, but none of
    them completes a line or evicts a younger line, and none of the younger
    entries leaves.
-#. When the eviction unit is empty, the slice sends ``evict_fence`` for e.
+#. When the eviction unit is empty, the slice sends ``evict_fence`` for e at
+   the next permission. The token does not wait for the compare stage, because
+   a put of a younger epoch there can neither complete nor evict a line until
+   the token has left. Such a put is issued again until then.
 
 Until then the slice presents no line younger than e. Each slice therefore
 presents its lines in epoch order.
@@ -1435,8 +1438,14 @@ port. It holds the following runs, which take at most 40 s together.
      - checks and figures
    * - ``+test=formats``
      - every conversion kind through every format-table entry, with zeros,
-       subnormals, infinities, NaNs, ties, saturation and every lane mask
-     - packed records against the reference model, alignment of every size
+       subnormals, infinities, NaNs, ties, saturation and every lane mask;
+       then ``fab_ready`` held at 0 until the ingress holds a beat of format
+       entries 0 and 1, and each kind of both entries changed to each other
+       kind over APB before ``fab_ready`` rises; last, a core reset with
+       ``pclk`` stopped through the fill, so that the reload arrives while
+       beats are held
+     - packed records against the reference model, alignment of every size,
+       every beat converted by the kinds held when it was taken
    * - ``+test=random +seed=1``
      - random beats, formats, lane masks and fences over a small set of lines,
        ``fab_ready`` random
@@ -1484,8 +1493,15 @@ port. It holds the following runs, which take at most 40 s together.
        older lines of one slice; then fences at a high rate, with full
        sets and a nearly full egress queue,
        one slice holding many lines of the closing epoch while the others
-       complete younger lines
-     - no hang, epoch order, one copy per dword per epoch
+       complete younger lines; then a second merge slice of the testbench on
+       its own ports, with ``cfg_spill`` 2 and ``evict_ready`` 1 one cycle in
+       N for N = 2 to 8 at every phase, records sent at their own
+       permissions: for each of five epochs the four 16-byte records of one
+       line, then the epoch's fence token
+     - no hang, epoch order, one copy per dword per epoch; at the second
+       slice every line of epoch e, then its token, before any younger line,
+       each transfer within 16 N + 64 cycles of the last, line data and mask,
+       the permission rule at the eviction port
    * - ``+test=review``
      - the failing case of each review finding as a directed sequence
      - memory image and the order rules
@@ -1498,12 +1514,6 @@ port. It holds the following runs, which take at most 40 s together.
        cycle while a line completed 14 or more cycles ago waits; the virus
        tail, which completes lines faster than the fabric takes them, is not
        judged
-   * - ``+test=format_take``
-     - ``fab_ready`` held at 0 until the ingress holds a beat of format entries
-       0 and 1, then each kind of both entries changed to each other kind
-       over APB before ``fab_ready`` rises; last, a core reset with ``pclk``
-       stopped through the fill, so that the reload arrives while beats are held
-     - every beat converted by the kinds held when it was taken
 
 Every counterexample of the protocol models becomes a directed sequence in
 ``+test=review``. The run that covers each finding is listed in the design
