@@ -1201,6 +1201,41 @@ module vwc_tb;
       error($sformatf("%s line %h left %0d cycles after its completing beat, limit 14", kind, line, latency));
   endtask
 
+  // FP32 beat whose records complete one line, its first granules written before
+  task automatic measure_beat(string kind, logic [33:0] line, int first);
+    int id;
+    int latency;
+    logic [3:0]   lane_mask;
+    logic [151:0] address;
+    for (int g = 0; g < first; g++)
+      void'(queue_record(FP32_ENTRY, dword_at(line, 4 * g)));
+    wait_queue_empty();
+    wait_cycles(100);
+    lane_mask = '0;
+    address = '0;
+    for (int g = first; g < 4; g++) begin
+      lane_mask[g - first] = 1'b1;
+      address[38*(g - first) +: 38] = dword_at(line, 4 * g);
+    end
+    latency_line = line;
+    latency_armed = 1;
+    id = queue_beat(lane_mask, address, FP32_ENTRY, 0);
+    wait_accepted(id);
+    for (int waits = 0; waits < 400 && latency_armed; waits++)
+      @(posedge clk);
+    if (latency_armed) begin
+      error($sformatf("%s line %h never left after its completing beat", kind, line));
+      latency_armed = 0;
+      return;
+    end
+    latency = int'(latency_seen_cycle - accept_cycle[id]);
+    $display("latency of %s line %h: %0d cycles", kind, line, latency);
+    if (latency > worst_latency)
+      worst_latency = latency;
+    if (latency > 14)
+      error($sformatf("%s line %h left %0d cycles after its completing beat, limit 14", kind, line, latency));
+  endtask
+
   task automatic test_latency();
     fab_ready_mode = 1;
     gap_percent = 0;
@@ -1251,6 +1286,12 @@ module vwc_tb;
         wait_cycles(7);
       end
       measure("after fence", line, FP32_ENTRY, 12, 0);
+
+      // FP32 beats of four, three and two records that complete a line
+      drain();
+      measure_beat("FP32 beat of four", line_at(slice, 24, 1), 0);
+      measure_beat("FP32 beat of three", line_at(slice, 25, 1), 1);
+      measure_beat("FP32 beat of two", line_at(slice, 26, 1), 2);
     end
     $display("FIGURE line_latency_cycles %0d", worst_latency);
     finish_run();
