@@ -1,0 +1,136 @@
+RTL defects found after the layout
+==================================
+
+Four defects of the frozen RTL were reported against the interface manual,
+each with its input and its cause. Each got a directed sequence in the
+testbench first, which was run on the RTL before the mend and failed, and
+three were mended. The runs below used Verilator builds of the testbench in
+scratch clones, and ``signoff run --only bench`` on the merged tree (commit
+``dc43548``). No layout has been made of the mended RTL yet.
+
+Egress admission at four FP16 records a cycle
+---------------------------------------------
+
+The egress wrote beat 0 of a line only in the odd cycle of its two-cycle
+phase and beat 1 in the next cycle. The two-entry receive buffers of
+``u_slice1`` and ``u_slice3`` can deliver a line's two beats two cycles
+apart, and each time that happened the admission held for four cycles and one
+line slot was lost. At four records a cycle there is no spare slot, so the
+backlog grew until ``exp_ready`` fell.
+
+A line from a direct slice is now admitted only once both of its beats are in
+its receive buffer (``next_valid`` of ``vwc_egress_rx``, decoded from the
+existing count). This adds two OR gates and no flop, and nothing on the
+``fab_ready`` or ``evict_epoch`` to ``pair_word`` paths.
+
+``+test=line_rate`` offers the reported stream and the virus pattern at other
+base addresses, from both cycle parities, with the slices completing lines
+together and staggered by one to three records (16 sequences, 8,339 cycles).
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``+test=line_rate``
+     - ``+test=virus``
+   * - before
+     - ``BENCH FAIL: line_rate: 127 errors, first: fabric idle with 3 complete lines waiting`` (all 16 sequences)
+     - 4000.0 records and 500.1 lines per 1,000 cycles
+   * - after
+     - ``BENCH PASS``
+     - 4000.0 and 500.1
+
+Weaknesses: the checks start after four lines of each slice, so a slot lost
+earlier is not seen, and the virus tail is not judged. Beat 1 of a line from
+the pair arbiter (``u_slice0``, ``u_slice2``) can still arrive a cycle late.
+It did so four times in the first 30 cycles of ``line_rate`` and never at full
+rate, and in the random, capacity and fence-storm runs. The protocol models'
+egress admission was not checked against the new rule.
+
+FORMAT kind of a held beat
+--------------------------
+
+The ingress skid buffer kept only a beat's format index, and the pack unit
+read the kind from the live configuration as the beat left, so a ``FORMAT``
+write, or a reload after a core reset, changed the conversion of beats taken
+before it. The ingress now looks the kind up in the cycle in which it takes
+the beat and keeps the 2-bit kind in its head and skid registers (two flops
+fewer than the index). The pack unit takes the kind with the beat, so the
+table multiplexer left the ``beat_format`` path into the pack lanes.
+
+The sequence (now at the end of ``+test=formats``) holds ``fab_ready`` at 0
+until ``exp_ready`` has been low for 200 cycles, changes both entries' kinds,
+each to each other kind (12 cases), and last reloads the set after a core
+reset with ``pclk`` stopped through the fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - result (as its own run, before it joined ``+test=formats``)
+   * - before
+     - ``BENCH FAIL: format_take: 52 errors``, every case failing on its two
+       held lines; the reset case left a line with dwords of two epochs
+   * - after
+     - ``BENCH PASS``, 50,714 cycles
+
+Weakness: each case exposes only the two beats in the skid buffer.
+
+Fence token under sparse evict_ready
+------------------------------------
+
+The eviction unit sent the fence token only in a cycle with ``data_busy`` 0
+and a permission, while a retried put of the next epoch kept ``data_busy`` at
+1 in exactly the cycles with a permission. The token no longer waits for the
+compare stage: a put there can neither complete nor evict a line while the
+flush runs.
+
+The sequence (now at the end of ``+test=fence_storm``) drives a second
+``vwc_slice`` of the testbench on its own ports, with ``evict_ready`` 1 one
+cycle in N for N = 2 to 8 at every phase, five epochs of one line and a token
+each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - result (as its own run, before it joined ``+test=fence_storm``)
+   * - before
+     - ``fence token of epoch 1 did not leave within 112 cycles, with
+       evict_ready one cycle in 3 at phase 0``; N = 3 at phases 0 to 2 and
+       N = 6 at phases 1 to 5 failed
+   * - after
+     - ``BENCH PASS``
+
+Weakness: only N = 3 and 6 hung before the mend on this bench, not 4 and 8 as
+reported, because the retried put comes back every third cycle here and the
+sequence does not vary when records arrive.
+
+Merged tree
+-----------
+
+``signoff run signoff/vwc.toml --only bench`` on commit ``dc43548`` (the
+three mends, twelve runs): PASS, ``fp16_records_per_kcycle`` 4000,
+``lines_per_kcycle`` 500.1, ``line_latency_cycles`` 13.
+
+FP32 line latency (not mended)
+------------------------------
+
+A whole-line FP32 beat leaves 21 cycles after the beat on every slice, and a
+beat of three records that completes a line 17, against 14. Each 16-byte
+record that misses the merge entries is an array write through the tag
+pipeline, and the merge unit holds the head from the grant until the compare
+returns, so the four records issue three cycles apart. ``+test=latency`` now
+measures these beats on each slice and fails: ``FP32 beat of four line
+000100060 left 21 cycles after its completing beat, limit 14``,
+``FIGURE line_latency_cycles 21``.
+
+A trial outside the tree let a 16-byte record issue every cycle, handling
+none of the hazards (retries after the head has popped, a victim's late data
+write, the macro outputs during a merge, the tag word during write-back). The
+records were then granted one a cycle and the beat of four still took 15
+cycles, because a line completed by one record in the array already takes 11
+to 12 cycles and the fourth record arrives three cycles after the first. The
+mend needs a shorter path after the completing write, or the later records of
+a beat kept out of the array. The run stays in as a listed miss
+(``tb/pending``).

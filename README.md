@@ -23,63 +23,47 @@ ports red, the top's registers by unit.
 
 ## Status
 
-The design is not signed off. The slice has a recorded SIGNOFF PASS on the
-GDS that the top holds (slice sign-off run 7). The top's last whole recorded
-sign-off run is top run 7, on top run 20's layout (top run 14 with four ECO
-rounds: the first delays the egress output clock gate, moves the lockup
-latches and routes every net again; the second repairs hold and slew on the
-routed extraction; the third clones two buffers of the ingress head gate's
-tree and the leaf buffer of `rec_valid[1]`; the fourth moves `beat_format[0]`
-to the leaf beside it and takes two hold buffers off `fab_ready`'s trunk):
-SIGNOFF OPEN, with only slack open. Setup misses by 11.8 ps at SS in func (43
-endpoints, 0.13 ns in all; top run 6: 28.1 ps, 137), from `fab_ready` into
-the fabric output registers and from the slices' `evict_epoch[0]` into
-`u_egress.pair_word`. Hold passes at every corner in both modes (+9.7 ps at
-FF; top run 6: -1.6 ps). Port skew (40.8 ps against 47.15), clock-pin slew
-(49.35 ps against 60), slew, routing, DRC, LVS, rtl, equivalence, the bench,
-mutants, IR drop (1.951% against 2.0%), power (275.3 mW) and every other
-check pass. A fifth ECO round with three new optional steps of the ECO fixed
-the two worst families but made others worse (top run 21: -12.9 ps; top run
-22, with a stricter pull step: -11.1 ps and a worse total; top runs 23 and
-24, one step each: -12.8 and -16.1 ps). Each such round moved the long pack
-path by 10 to 14 ps, more than is left to close, so top run 20 stands.
-Routing the long nets of the paths under 15 ps again on M6 and M7, a new
-stage of the flow that no level sets yet (`flow/promote_nets.tcl`), took
-every `pair_word` and pack miss away and halved the endpoints under 15 ps,
-but made the fabric output family worse (top run 25: -14.4 ps); with a
-sixth ECO round's pulls that family stays at -13.9 ps (top run 26), and
-the stage run again on that reads -15.2 ps (top run 27). That path ran
-from `fab_ready` through three buffers and an `OA211x2` to each fabric
-output register. Commit `8fb5bcb` changes the RTL for it: `fab_ready` now
-reaches the output registers' clock gate through one gate, and the
-registers have no hold multiplexer. Top run 28 builds the top on that RTL by
-`make` from synthesis, on the signed-off slice's views: its global route
-misses by 76.0 ps on 24 endpoints (top run 11's: 113.9 ps on 3,190), the
-worst through that one gate, which stands 70 um from the clock gate; its
-detailed route ended at 0 violations, and its ECO rounds had not ended at
-this commit. Top run 20 and top sign-off run 7 therefore stay the top's
-record, on the RTL before `8fb5bcb`.
-The top's layout of record was made by the commands of the flow's stages
-outside make, and is not the layout that `make` builds from this commit;
-nor is the signed-off slice, whose clock tree and routes came from the
-scripts of commit `6a69264`. The slice that `make` built from an empty folder
-at commit `7518a08` missed setup by 16.0 ps at sign-off
-(`runs/slice_route.rst`, release run). The ECO's setup repair swapped pins
-and then timed the new pin without its wire; without swaps (commit
-`a28370a`), a second round on a trial slice read +10.19 ps at sign-off's
-timing (slice trial 5), but the slice that make builds from this commit has
-not been run. Every miss stands in `signoff/pending`, with its figure and
-cause.
+The design is not signed off, and no layout holds the RTL at this commit.
+The RTL has changed twice since its freeze (below), and the next layout of
+both levels, with the ECO rounds it needs and a whole sign-off run of each, is
+still to be made. Until then the last recorded runs stand: the slice's
+SIGNOFF PASS (slice sign-off run 7) and the top's SIGNOFF OPEN on slack alone
+(top sign-off run 7 on top run 20: setup -11.8 ps at SS in func on 43
+endpoints, hold +9.7 ps at FF; `runs/signoff_runs.rst`). Neither layout holds
+the RTL at this commit.
+
+Open against the RTL at this commit:
+
+- A whole-line FP32 beat leaves 21 cycles after the beat, against 14
+  (`+test=latency` fails at both levels and stands in `tb/pending`; cause and
+  trial in `runs/rtl_defects.rst`).
+- The top's fabric output clock gate of commit `8fb5bcb` has been laid out
+  only to detailed route (top run 28, `runs/top_route.rst`); its global route
+  missed by 76.0 ps through the one gate between `fab_ready` and the clock
+  gate's enable, which the placement now holds beside the pin
+  (`PORT_CLOCK_GATE`, not yet run on the top).
+- The Liberty views by mode (the slice's with `scan_en` and `test_mode` free,
+  the top's for func and for shift) are written by the committed flow but
+  have not been written on a layout.
+- `make signoff` has not passed from an empty build folder: the slice that it
+  built at commit `7518a08` missed setup by 16.0 ps, and the top has not been
+  built that way (`signoff/pending`, make_rebuild).
+
+`flow/promote_nets.tcl` (long nets routed again on M6 and M7) and the ECO's
+optional clone, move, skew and pull steps stay in the tree for the trials of
+top runs 21 to 27; no level sets them except the pull, and the promote stage
+last ran at commit `99433af` (top run 27).
 
 RTL freeze: the RTL is frozen at commit `072ca10` (the fix of P12, the APB
 response from flops, found by the top's first sign-off run). A later RTL change
-needs a reason from a report, a review finding or a failing test. One has been
-made since: commit `8fb5bcb`, the fabric output clock gate (reason: top
-sign-off run 7's setup miss, 43 endpoints from `fab_ready` into the fabric
-output registers, which ECO rounds and routing trials in top runs 21 to 27
-did not close). The top's bench (15 of 15), mutants (2 of 2) and coverage
-(4 of 4) passed on it in a scratch clone; the layout of record does not hold
-it.
+needs a failing test or report as its reason. Changes since:
+
+| commit | change | reason |
+|---|---|---|
+| `8fb5bcb` | fabric output registers behind a clock gate that `fab_ready` enables | top sign-off run 7's setup miss from `fab_ready` (design review P13) |
+| `2f0e325` | a direct slice's line admitted only with both beats in its receive buffer | `+test=line_rate` failed: the fabric idled while complete lines waited |
+| `e4f7637` | the conversion kind taken with the beat at the ingress | the FORMAT cases of `+test=formats` failed: held beats converted with later kinds |
+| `b98c1ec` | the fence token no longer waits for the compare stage | the lone-slice sequence of `+test=fence_storm` hung with `evict_ready` one cycle in three |
 
 Figures come from the runs and commits named in the source column. Timing is
 at SS (0.63 V, 100 C).
@@ -92,9 +76,9 @@ at SS (0.63 V, 100 C).
 | setup slack at placement | at least -47 ps | slice +22.4 ps, top -18.1 ps | `runs/pnr_slice_placement.rst` run 4 (commit `5fe71ec`), `runs/pnr_top_placement.rst` run 7 (commit `1d580f2`) |
 | clock-pin slew | at most 60 ps at TT | slice 45.9 ps; top run 20 49.35 ps (0 pins over), port skew 40.8 ps against 47.15; top run 19 49.31 ps, port skew 41.3 ps | `runs/signoff_runs.rst`, slice run 4, top runs 7 and 6 |
 | slew | at most 0.32 ns | slice 0 pins over (worst 0.2881 ns); top run 20 0 pins over (worst 0.2835 ns); top run 19 0 pins over (worst 0.2818 ns) | `runs/signoff_runs.rst`, slice run 4, top runs 7 and 6 |
-| FP16 records per 1,000 cycles | at least 4000 | 4000.0 | testbench `+test=virus`, CI on commit `29c809d`; sign-off runs slice 4 and top 1 (commit `9744e48`) |
-| lines per 1,000 cycles | at least 500 | 500.1 | testbench `+test=virus`, CI on commit `29c809d`; sign-off runs slice 4 and top 1 (commit `9744e48`) |
-| line latency | at most 14 cycles | 13 | testbench `+test=latency`, CI on commit `29c809d` |
+| FP16 records per 1,000 cycles | at least 4000 | 4000.0, and every beat taken in `+test=line_rate` at every phase | testbench `+test=virus` and `+test=line_rate`, `signoff --only bench` on commit `dc43548` |
+| lines per 1,000 cycles | at least 500 | 500.1 | testbench `+test=virus`, `signoff --only bench` on commit `dc43548` |
+| line latency | at most 14 cycles | 21 (a whole-line FP32 beat; 17 for three records), unmet; 13 for the other cases | testbench `+test=latency` on commit `2a0a8f5` (`runs/rtl_defects.rst`) |
 | testbench | every run passes | 11 of 11 at both levels, from zero, all ones and random starts; top bench 15 of 15 on the APB change | `make check`, function steps, CI on commit `c568666`; random starts on commit `1ff56e2` (review table, P11); `signoff --only design,bench,coverage` on commit `072ca10` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `make check`, coverage steps, CI on commit `29c809d`; sign-off runs slice 4 and top 1 (commit `9744e48`) |
 | mutants | 26 of 30, 14 of 20 in control | top pass (two survivors), slice 28 and 16 (pass) | `signoff --only mutants` on commit `072ca10`; sign-off run slice 4 (commit `9744e48`) |
@@ -105,15 +89,13 @@ at SS (0.63 V, 100 C).
 | IR drop at virus power | 0.4% slice, 2.0% top, 2.4% flat | slice 0.312% at 46.48 mW; top 1.951% (13.7 mV) at 275.3 mW; flat 2.263% at `u_slice1` (estimates: macro power from the plan) | `runs/signoff_runs.rst`, slice runs 4 to 7, top run 7 (run 20's layout); `make flat-ir` of commit `65f8986` on top run 20 |
 
 Closed: the specification and interface manual, the protocol models, the
-RTL at full size and frozen, the testbench with coverage, the constraints,
-scan stitching, the slice to GDS with a recorded SIGNOFF PASS, the top's
-routing, DRC, LVS, IR drop, port skew, clock-pin slew, slew and hold (top
-run 20, whole run), and CI. Open: the top's setup, flat timing,
-the virus transitions on 40 internal buses, and the slice that `make`
-builds from an empty folder, which `signoff/pending` lists. `make
-signoff-slice` from an empty build (commit `7518a08`) ended SIGNOFF FAIL:
-setup -16.0 ps and the rtl check's intermittent failure
-(`runs/slice_route.rst`, release run); the top has not been built that way.
+testbench with coverage, the constraints, scan stitching and CI. The slice's
+SIGNOFF PASS and the top's routing, DRC, LVS, IR drop, port skew, clock-pin
+slew, slew and hold (top run 20, whole run) hold for the RTL before commit
+`8fb5bcb` and must be made again on the RTL at this commit. Open: the FP32
+line latency, the top's setup, flat timing, the virus transitions on 40
+internal buses and the build from an empty folder, which `tb/pending` and
+`signoff/pending` list.
 
 ## Building and testing
 
@@ -131,7 +113,7 @@ placed slice and on the synthesized top.
 | `make place-slice`, `make place-top` | floorplan, scan swap, power grid and placement |
 | `make final-slice`, `make final-top` | scan chains, clock tree, routing, the ECO stage, fill, DEF, netlist, SPEF and GDS |
 | `make eco-slice`, `make eco-top` | the ECO on the routed layout, two rounds at the slice and four at the top, each on the extraction of the round before: clock-pin slew at TT, then slew, setup and hold on extracted parasitics (at the top also the shift-mode hold between pclk and clk, the level's clock buffer clones, one clock pin move and two named hold buffers taken out), and drivers upsized where slew is still near the limit; with `PROMOTE_vwc` set (no level sets it), the top's long nets on its near-critical paths are then routed again on M6 and M7 (`flow/promote_nets.tcl`) |
-| `make handoff` | GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC of both levels in `build/handoff` |
+| `make handoff` | GDS, LEF, Liberty for SS, TT and FF (the top's for func and for shift, the slice's with the test pins free), netlist, SPEF and SDC of both levels in `build/handoff` |
 | `make signoff` | every level to GDS, `signoff run` on both, then the project's own checks below |
 | `make scan-sim-slice`, `make scan-sim-top` | a pattern shifted through every chain of the final netlist (Icarus) |
 | `make xsim-slice`, `make xsim-top` | four-state simulation: no handshake output unknown after both resets |
@@ -159,6 +141,7 @@ ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | `doc/protocol_models.rst` | the Murphi models, their findings and the rules they gave the RTL |
 | `runs/runs.rst` | the table of runs, with a record of each run that decided something |
 | `runs/signoff_runs.rst` | the full sign-off runs, with every miss and its cause |
+| `runs/rtl_defects.rst` | the RTL defects found after the layout, their tests before and after each mend |
 | `runs/signoff.csv` | the main figures of the last full run of each level, written by `signoff run ... --record` |
 
-Open items stand in `signoff/pending`.
+Open items stand in `signoff/pending` and `tb/pending`.
