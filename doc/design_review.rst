@@ -401,3 +401,39 @@ Project findings
      - none yet. Top run 28, on this RTL, has no routed timing: at its global
        route the path missed by 76.0 ps, with its one gate placed 70 um from
        the clock gate.
+   * - P14
+     - FP16 records whose four lanes go to four slices were not taken at four
+       a cycle at every phase: the egress wrote beat 0 of a line only in the
+       odd cycle of its phase, a direct slice's receive buffer could deliver
+       beat 1 two cycles later, and the line slot was lost (3,569 records per
+       1,000 cycles with the virus pattern at other base addresses).
+     - high
+     - Fixed. A direct slice's line is admitted only once both beats are in
+       its receive buffer. Beat 1 of a pair line can still arrive a cycle
+       late, which was seen only below full rate.
+     - ``+test=line_rate``
+   * - P15
+     - A beat held in the ingress skid buffer was converted with the
+       ``FORMAT`` kind that the core held when it left, so a write or a
+       reload after a core reset changed beats taken before it.
+     - high
+     - Fixed. The kind is looked up when the beat is taken and travels with
+       it.
+     - ``+test=formats`` (held beats across every change of kind, and a
+       reload after a core reset)
+   * - P16
+     - A merge slice whose ``evict_ready`` came one cycle in three never sent
+       its fence token: the token waited for an idle compare stage, and a
+       retried put of the next epoch sat there at every permission.
+     - high
+     - Fixed. The token does not wait for the compare stage, where a put can
+       neither complete nor evict a line during the flush.
+     - ``+test=fence_storm`` (a second slice on its own ports, ``evict_ready``
+       one cycle in 2 to 8 at every phase)
+   * - P17
+     - A whole-line FP32 beat leaves 21 cycles after the beat, against 14,
+       because its four 16-byte records are array writes issued three cycles
+       apart.
+     - high
+     - Open. Issuing one array write a cycle alone gave 15 cycles in a trial.
+     - ``+test=latency`` (fails, listed in ``tb/pending``)
