@@ -436,4 +436,4 @@ Project findings
        apart.
      - high
      - Open. Issuing one array write a cycle alone gave 15 cycles in a trial.
-     - ``+test=latency`` (fails, listed in ``tb/pending``)
+     - ``+test=latency`` (fails, listed in ``signoff/pending``)

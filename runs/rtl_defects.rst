@@ -133,4 +133,4 @@ cycles, because a line completed by one record in the array already takes 11
 to 12 cycles and the fourth record arrives three cycles after the first. The
 mend needs a shorter path after the completing write, or the later records of
 a beat kept out of the array. The run stays in as a listed miss
-(``tb/pending``).
+(``signoff/pending``).

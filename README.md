@@ -35,7 +35,7 @@ the RTL at this commit.
 Open against the RTL at this commit:
 
 - A whole-line FP32 beat leaves 21 cycles after the beat, against 14
-  (`+test=latency` fails at both levels and stands in `tb/pending`; cause and
+  (`+test=latency` fails at both levels and stands in `signoff/pending`; cause and
   trial in `runs/rtl_defects.rst`).
 - The top's fabric output clock gate of commit `8fb5bcb` has been laid out
   only to detailed route (top run 28, `runs/top_route.rst`); its global route
@@ -94,8 +94,8 @@ SIGNOFF PASS and the top's routing, DRC, LVS, IR drop, port skew, clock-pin
 slew, slew and hold (top run 20, whole run) hold for the RTL before commit
 `8fb5bcb` and must be made again on the RTL at this commit. Open: the FP32
 line latency, the top's setup, flat timing, the virus transitions on 40
-internal buses and the build from an empty folder, which `tb/pending` and
-`signoff/pending` list.
+internal buses and the build from an empty folder, which `signoff/pending`
+lists.
 
 ## Building and testing
 
@@ -144,4 +144,4 @@ ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | `runs/rtl_defects.rst` | the RTL defects found after the layout, their tests before and after each mend |
 | `runs/signoff.csv` | the main figures of the last full run of each level, written by `signoff run ... --record` |
 
-Open items stand in `signoff/pending` and `tb/pending`.
+Open items stand in `signoff/pending`.
