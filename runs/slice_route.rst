@@ -260,3 +260,33 @@ levels. Trial 5's layout came from the global route with
 flow no longer makes; the slice that make builds from this commit (the
 release run's global and detailed route, which make keeps, and two rounds
 without swaps) has not run yet.
+
+Release run of commit d7ef7bc (partial)
+---------------------------------------
+
+On 2026-12-28 from 22:19, on a replaced machine, a clone of commit
+``d7ef7bc`` with an empty build folder ran ``make signoff-slice THREADS=8
+SIGNOFF_THREADS=10`` beside other work. This is the RTL before the mends of
+``runs/rtl_defects.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - global route
+     - setup -0.82 ps, hold -34.63 ps (TNS -1.67 ns) on the routed estimate
+   * - detailed route
+     - 0 violations, 371,718 um, 440,093 vias, 117 minutes, peak 17.1 GB
+   * - ECO round 1, before its edits
+     - setup -52.81 ps, hold -26.32 ps on the extraction
+
+The run was stopped at 02:38 in its first ECO round, after 107 minutes of that
+round, to free the cores for the testbench and CI. So the slice that make
+builds with the ECO of commit ``a28370a`` still has no sign-off figure.
+
+The Liberty writer of commit ``e49b84a`` was run on this run's detailed-route
+database, with a SPEF extracted from it in a session of its own, at FF: with
+the test pins free the slice's view has setup and hold arcs on ``scan_en``
+(702 timing groups), and under the ``func`` case analysis it has none (700).
+Both have the ``scan_in`` arcs. The library name is the file's name.
