@@ -436,4 +436,8 @@ Project findings
        apart.
      - high
      - Open. Issuing one array write a cycle alone gave 15 cycles in a trial.
+       Letting a 16-byte record that misses take a merge entry while more
+       entries than the watermark plus one are free gave 13 cycles in a
+       second trial, and changes the rule that such a record goes to the
+       array, on which the capacity run's victim sequence relies.
      - ``+test=latency`` (fails, listed in ``signoff/pending``)

@@ -134,3 +134,29 @@ to 12 cycles and the fourth record arrives three cycles after the first. The
 mend needs a shorter path after the completing write, or the later records of
 a beat kept out of the array. The run stays in as a listed miss
 (``signoff/pending``).
+
+A second trial, in a scratch clone of commit ``88ad8a2``, kept the array
+writes as they are and let a 16-byte record that misses allocate a merge entry
+while more entries than the watermark plus one are free, as a narrower record
+does (one term in ``lookup_req`` and ``gwrite_req`` of ``vwc_merge.sv``).
+Its local Verilator build ran the twelve runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``+test=latency``
+     - ``BENCH PASS``, ``FIGURE line_latency_cycles 13``
+   * - ``+test=capacity``
+     - ``BENCH FAIL: capacity: 12 errors, first: victim order: no line of the
+       full set 48 in slice 0 left for a new line``
+   * - the other ten
+     - ``BENCH PASS``
+
+The capacity run writes single FP32 granules of new lines and expects each to
+take a way of the array at once, as the specification's rule for 16-byte
+records says, so under the trial the victim leaves only when the entry spills
+or its epoch closes. The trial changes that rule of the architecture and the
+capacity run's victim sequence with it, and its effect on the slice's timing
+and on the mutants was not measured, so it was not taken.
