@@ -36,7 +36,9 @@ Open against the RTL at this commit:
 
 - A whole-line FP32 beat leaves 21 cycles after the beat, against 14
   (`+test=latency` fails at both levels and stands in `signoff/pending`; cause and
-  trial in `runs/rtl_defects.rst`).
+  trial in `runs/rtl_defects.rst`). Coverage, mutants and the gate-level runs
+  need every run to pass, so they are not judged on this RTL either; the
+  mended RTL without that run passed the bench (commit `dc43548`).
 - The top's fabric output clock gate of commit `8fb5bcb` has been laid out
   only to detailed route (top run 28, `runs/top_route.rst`); its global route
   missed by 76.0 ps through the one gate between `fab_ready` and the clock
