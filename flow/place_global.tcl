@@ -33,6 +33,9 @@ if {[info exists ::env(PORT_CLOCK_GATE)]} {
   set port_buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
   set enable_gate [[[[$clock_gate findITerm ENA] getNet] getFirstOutput] getInst]
   lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  if {!$found} {
+    utl::error FLW 322 "PORT_CLOCK_GATE: port $port_name has no placed pin"
+  }
   set core [$block getCoreArea]
   set step [expr {3 * $dbu}]
   set x [expr {min($pin_x, [$core xMax]) - $step}]
