@@ -97,8 +97,9 @@ module vwc_tb;
     .scan_out      (scan_out)
   );
 
-  // a merge slice on its own ports, held in reset outside its test
+  // a merge slice on its own ports, idle outside its runs and reset before each
   logic         lone_rst_n;
+  bit           lone_reset = 1;
   logic         lone_rec_valid;
   logic         lone_rec_ready;
   logic [37:0]  lone_rec_addr;
@@ -969,6 +970,7 @@ module vwc_tb;
     #(40.0 - clk_period_ns * 8);
     presetn = 1;
     wait_cycles(12);
+    lone_reset = 0;
   endtask
 
   task automatic verdict();
@@ -1253,14 +1255,9 @@ module vwc_tb;
   // first fabric beat after the completing export beat, one line at a time
   int worst_latency;
 
-  task automatic measure(string kind, logic [33:0] line, logic [2:0] format, int dword, int settle = 40);
-    int id;
+  // cycles from the completing beat to the line's first fabric beat
+  task automatic judge_latency(string kind, logic [33:0] line, int id);
     int latency;
-    wait_queue_empty();
-    wait_cycles(settle);
-    latency_line = line;
-    latency_armed = 1;
-    id = queue_record(format, dword_at(line, dword));
     wait_accepted(id);
     for (int waits = 0; waits < 400 && latency_armed; waits++)
       @(posedge clk);
@@ -1277,10 +1274,19 @@ module vwc_tb;
       error($sformatf("%s line %h left %0d cycles after its completing beat, limit 14", kind, line, latency));
   endtask
 
+  task automatic measure(string kind, logic [33:0] line, logic [2:0] format, int dword, int settle = 40);
+    int id;
+    wait_queue_empty();
+    wait_cycles(settle);
+    latency_line = line;
+    latency_armed = 1;
+    id = queue_record(format, dword_at(line, dword));
+    judge_latency(kind, line, id);
+  endtask
+
   // FP32 beat whose records complete one line, its first granules written before
   task automatic measure_beat(string kind, logic [33:0] line, int first);
     int id;
-    int latency;
     logic [3:0]   lane_mask;
     logic [151:0] address;
     for (int g = 0; g < first; g++)
@@ -1296,20 +1302,7 @@ module vwc_tb;
     latency_line = line;
     latency_armed = 1;
     id = queue_beat(lane_mask, address, FP32_ENTRY, 0);
-    wait_accepted(id);
-    for (int waits = 0; waits < 400 && latency_armed; waits++)
-      @(posedge clk);
-    if (latency_armed) begin
-      error($sformatf("%s line %h never left after its completing beat", kind, line));
-      latency_armed = 0;
-      return;
-    end
-    latency = int'(latency_seen_cycle - accept_cycle[id]);
-    $display("latency of %s line %h: %0d cycles", kind, line, latency);
-    if (latency > worst_latency)
-      worst_latency = latency;
-    if (latency > 14)
-      error($sformatf("%s line %h left %0d cycles after its completing beat, limit 14", kind, line, latency));
+    judge_latency(kind, line, id);
   endtask
 
   task automatic test_latency();
@@ -2928,7 +2921,7 @@ module vwc_tb;
       lone_rst_n <= 1;
     end else begin
       lone_active = 0;
-      lone_rst_n <= 0;
+      lone_rst_n <= !lone_reset;
       lone_rec_valid <= 0;
       lone_evict_ready <= 0;
     end
@@ -2941,7 +2934,9 @@ module vwc_tb;
         lone_period = period;
         lone_phase = phase;
         lone_done = 0;
+        lone_reset = 1;
         wait_cycles(10);
+        lone_reset = 0;
         lone_start = 1;
         while (!lone_done || lone_active)
           @(posedge clk);
