@@ -116,8 +116,10 @@ three mends, twelve runs): PASS, ``fp16_records_per_kcycle`` 4000,
 FP32 line latency (not mended)
 ------------------------------
 
-A whole-line FP32 beat leaves 21 cycles after the beat on every slice, and a
-beat of three records that completes a line 17, against 14. Each 16-byte
+A whole-line FP32 beat leaves 20 to 21 cycles after the beat, a beat of three
+records that completes a line 17 to 18 and one of two 14 to 15, against 14
+(the run's lines on the four slices, local Verilator build on the RTL of commit
+``894a46b``). Each 16-byte
 record that misses the merge entries is an array write through the tag
 pipeline, and the merge unit holds the head from the grant until the compare
 returns, so the four records issue three cycles apart. ``+test=latency`` now

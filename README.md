@@ -34,7 +34,7 @@ the RTL at this commit.
 
 Open against the RTL at this commit:
 
-- A whole-line FP32 beat leaves 21 cycles after the beat, against 14
+- A whole-line FP32 beat leaves 20 to 21 cycles after the beat, against 14
   (`+test=latency` fails at both levels and stands in `signoff/pending`; cause and
   trial in `runs/rtl_defects.rst`). Coverage, mutants and the gate-level runs
   need every run to pass, so they are not judged on this RTL either; the
@@ -80,7 +80,7 @@ at SS (0.63 V, 100 C).
 | slew | at most 0.32 ns | slice 0 pins over (worst 0.2881 ns); top run 20 0 pins over (worst 0.2835 ns); top run 19 0 pins over (worst 0.2818 ns) | `runs/signoff_runs.rst`, slice run 4, top runs 7 and 6 |
 | FP16 records per 1,000 cycles | at least 4000 | 4000.0, and every beat taken in `+test=line_rate` at every phase | testbench `+test=virus` and `+test=line_rate`, `signoff --only bench` on commit `dc43548` |
 | lines per 1,000 cycles | at least 500 | 500.1 | testbench `+test=virus`, `signoff --only bench` on commit `dc43548` |
-| line latency | at most 14 cycles | 21 (a whole-line FP32 beat; 17 for three records), unmet; 13 for the other cases | testbench `+test=latency` on commit `2a0a8f5` (`runs/rtl_defects.rst`) |
+| line latency | at most 14 cycles | 20 to 21 (a whole-line FP32 beat; 17 to 18 for three records, 14 to 15 for two), unmet; 13 for the other cases | testbench `+test=latency` on the RTL of commit `894a46b`, local Verilator build (`runs/rtl_defects.rst`) |
 | testbench | every run passes | 11 of 11 at both levels, from zero, all ones and random starts; top bench 15 of 15 on the APB change | `make check`, function steps, CI on commit `c568666`; random starts on commit `1ff56e2` (review table, P11); `signoff --only design,bench,coverage` on commit `072ca10` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `make check`, coverage steps, CI on commit `29c809d`; sign-off runs slice 4 and top 1 (commit `9744e48`) |
 | mutants | 26 of 30, 14 of 20 in control | top pass (two survivors), slice 28 and 16 (pass) | `signoff --only mutants` on commit `072ca10`; sign-off run slice 4 (commit `9744e48`) |
