@@ -436,8 +436,11 @@ Project findings
        apart.
      - high
      - Open. Issuing one array write a cycle alone gave 15 cycles in a trial.
-       Letting a 16-byte record that misses take a merge entry while more
-       entries than the watermark plus one are free gave 13 cycles in a
-       second trial, and changes the rule that such a record goes to the
-       array, on which the capacity run's victim sequence relies.
+       A record that takes an entry when a record of its line follows it
+       gave 15 on the direct slices. Taking an entry while more entries than
+       the watermark plus one are free gave 14 at both parities, but only
+       with few entries open, and at the reset watermark several sequences
+       then no longer reach their cases. Taking an entry whenever one is
+       free gave 14. Both change the plan's rule that such a record goes to
+       the array, and neither is taken yet.
      - ``+test=latency`` (fails, listed in ``signoff/pending``)

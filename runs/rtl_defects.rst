@@ -162,3 +162,77 @@ records says, so under the trial the victim leaves only when the entry spills
 or its epoch closes. The trial changes that rule of the architecture and the
 capacity run's victim sequence with it, and its effect on the slice's timing
 and on the mutants was not measured, so it was not taken.
+
+Trials of 2026-12-29
+~~~~~~~~~~~~~~~~~~~~
+
+Three more trials ran in scratch clones of commit ``e19ac05``, each with a
+local Verilator build of the testbench. In all of them ``+test=latency``
+measured the FP32 beats of four, three and two records twice on each slice,
+the second time one cycle later, so that both parities of the egress's
+two-cycle phase are met. Without that, the second trial's worst figure of 13
+was seen at one parity only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - rule for a 16-byte record that misses
+     - FP32 beats (cycles)
+     - other runs
+   * - lookahead
+     - takes an entry when the record behind it in the slice's queue is of
+       its line and epoch, and at an empty queue waits one cycle to see it
+     - 13 to 15 (15 on ``u_slice1`` and ``u_slice3``)
+     - ``+test=capacity`` fails (96 errors, first: victim order, set 48)
+   * - watermark
+     - takes an entry while more entries than the watermark plus one are
+       free (the second trial)
+     - 11 to 14
+     - all pass once the capacity run's victim-order, way-tag and hidden-way
+       sequences set the watermark so that their 16-byte records still go to
+       the array (15, or ``MERGE_ENTRIES`` - 2 with one entry open)
+   * - free entry
+     - takes an entry whenever one is free, and goes to the array only when
+       none is
+     - 12 to 14
+     - all pass with the same testbench
+
+The lookahead trial pays one cycle for the wait at an empty queue, which
+costs two on the direct slices at one parity. It is out.
+
+The watermark trial was put through a design review of the changed slice,
+working cases through the RTL by reading only. No functional fault was found
+for an allocation beside a complete or spilling entry of the same line, for a
+line that already holds a way, at the watermark boundary, during a flush, or
+in the places that hold a 16-byte record in an entry. Two faults were shown:
+
+- The limit of 14 cycles holds only while at most ``MERGE_ENTRIES`` minus
+  the watermark minus 2 entries are open. With three partial lines open in a
+  slice at the reset settings, a whole-line FP32 beat is four array writes
+  again (about 20 cycles), because partial entries never leave by idling.
+  The latency run starts every measurement with an empty slice, so it does
+  not see this.
+- At the reset watermark the first 16-byte record of several existing
+  sequences now takes an entry, so they no longer reach their cases: the O1
+  and O2 sequences of ``+test=review`` and ``+test=latency``, the second
+  review's case 3 in ``+test=review`` and ``+test=capacity``, and the lone
+  slice's sequence for P16 in ``+test=fence_storm`` (``cfg_spill`` tied to
+  2). Their runs still pass.
+
+By reading, the free-entry trial keeps the limit with partial lines open,
+since a spill at the watermark keeps an entry free, as long as the watermark
+is below ``MERGE_ENTRIES`` - 1 (at higher settings the new entry itself can
+spill before the beat's last record merges); no run measured either case. It
+leaves the array write to a 16-byte record only when no entry is free, so
+that path is reached mostly through spills, and the sequences above move to
+the spill path too. Its
+coverage and mutants, and those of the watermark trial, were started with
+``signoff run signoff/vwc.toml --only design,bench,coverage,mutants`` on the
+two trial branches and had not ended when this was written.
+
+Neither trial is taken yet. The mend that is taken must keep the limit with
+entries open, move the affected sequences to settings that still reach their
+cases, and state the rule in the specification and in the interface manual's
+``WATERMARK`` row.
+

@@ -290,3 +290,30 @@ database, with a SPEF extracted from it in a session of its own, at FF: with
 the test pins free the slice's view has setup and hold arcs on ``scan_en``
 (702 timing groups), and under the ``func`` case analysis it has none (700).
 Both have the ``scan_in`` arcs. The library name is the file's name.
+
+Release run of commit e19ac05
+-----------------------------
+
+On 2026-12-29 from 14:34 a clone of commit ``e19ac05`` (the egress, format
+and fence-token mends, not the FP32 line latency) with an empty build folder
+ran ``make route-slice THREADS=8``, and from 17:45 ``make signoff-slice
+THREADS=8``, which kept every stage up to the detailed route by its hash. The
+picture of the detailed route is ``vwc_slice_e19ac05_route.png``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - synthesis to clock tree
+     - 14:34 to 14:58
+   * - global route
+     - no overflow (31.8% of the M2 to M6 resources), 433,669 um; before
+       repair setup -261.48 ps and hold -24.17 ps, after repair setup
+       +0.13 ps (TNS 0) and hold -30.03 ps (TNS -276.57 ps) on the routed
+       estimate, 5 hold buffers placed on the placement estimate
+   * - detailed route
+     - 0 violations, 366,800 um, 430,355 vias, 2 h 18 min, peak 16.9 GB
+
+The detailed route stayed at 9 violations from its fourth iteration through
+the guides-tiles iteration and cleared them in the stubborn-tiles iteration.

@@ -36,9 +36,16 @@ Open against the RTL at this commit:
 
 - A whole-line FP32 beat leaves 20 to 21 cycles after the beat, against 14
   (`+test=latency` fails at both levels and stands in `signoff/pending`; cause and
-  trial in `runs/rtl_defects.rst`). Coverage, mutants and the gate-level runs
-  need every run to pass, so they are not judged on this RTL either; the
-  mended RTL without that run passed the bench (commit `dc43548`).
+  trials in `runs/rtl_defects.rst`). Two trials that let a 16-byte record take
+  a merge entry met 14 cycles at both parities and are not taken yet.
+  Coverage, mutants and the gate-level runs need every run to pass, so they
+  are not judged on this RTL either; the mended RTL without that run passed
+  the bench (commit `dc43548`).
+- The slice of this RTL, built by make from an empty build folder, has
+  reached detailed route with 0 violations (global route setup +0.13 ps,
+  hold -30.03 ps on the routed estimate; `runs/slice_route.rst`, release run
+  of commit `e19ac05`). Its ECO rounds and sign-off had not ended at this
+  commit, and the FP32 latency mend will change the slice again.
 - The top's fabric output clock gate of commit `8fb5bcb` has been laid out
   only to detailed route (top run 28, `runs/top_route.rst`); its global route
   missed by 76.0 ps through the one gate between `fab_ready` and the clock
