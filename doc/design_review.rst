@@ -441,6 +441,7 @@ Project findings
        the watermark plus one are free gave 14 at both parities, but only
        with few entries open, and at the reset watermark several sequences
        then no longer reach their cases. Taking an entry whenever one is
-       free gave 14. Both change the plan's rule that such a record goes to
-       the array, and neither is taken yet.
+       free gave 14, and so did the same below a watermark of
+       ``MERGE_ENTRIES`` - 1. These change the plan's rule that such a
+       record goes to the array, and none is taken yet.
      - ``+test=latency`` (fails, listed in ``signoff/pending``)

@@ -166,7 +166,7 @@ and on the mutants was not measured, so it was not taken.
 Trials of 2026-12-29
 ~~~~~~~~~~~~~~~~~~~~
 
-Three more trials ran in scratch clones of commit ``e19ac05``, each with a
+Four more trials ran in scratch clones of commit ``e19ac05``, each with a
 local Verilator build of the testbench. In all of them ``+test=latency``
 measured the FP32 beats of four, three and two records twice on each slice,
 the second time one cycle later, so that both parities of the egress's
@@ -195,6 +195,11 @@ was seen at one parity only.
    * - free entry
      - takes an entry whenever one is free, and goes to the array only when
        none is
+     - 12 to 14
+     - all pass with the same testbench
+   * - free entry below the top watermark
+     - takes an entry whenever one is free, unless the watermark is
+       ``MERGE_ENTRIES`` - 1 or more, where every entry spills at once
      - 12 to 14
      - all pass with the same testbench
 
@@ -231,7 +236,16 @@ coverage and mutants, and those of the watermark trial, were started with
 ``signoff run signoff/vwc.toml --only design,bench,coverage,mutants`` on the
 two trial branches and had not ended when this was written.
 
-Neither trial is taken yet. The mend that is taken must keep the limit with
+The last trial keeps the free-entry rule at the watermarks at which entries
+merge at all, and at ``WATERMARK`` 15, which the capacity and walk sequences
+already use, a 16-byte record goes to the array as before, so those
+sequences reach the array write path unchanged. Sequences that need a
+granule in the array and narrow records merging beside it (O1, the second
+review's case 3, the hidden way) would write the granule at watermark 15 and
+the narrow records at the reset watermark. This is the candidate for the
+mend; it has had no review, coverage or mutant run yet.
+
+None of these trials is taken yet. The mend that is taken must keep the limit with
 entries open, move the affected sequences to settings that still reach their
 cases, and state the rule in the specification and in the interface manual's
 ``WATERMARK`` row.
