@@ -629,6 +629,24 @@ it, and the DRC count is the detailed router's. Area is the design area that
      - 0
      - not read
      - not read
+   * - slice release run of commit d7ef7bc, make from an empty build (:doc:`slice_route`)
+     - ``vwc_slice``
+     - ECO round 1, stopped
+     - -0.82 ps (func, SS, global-route estimate)
+     - not read
+     - -34.63 ps (global-route estimate)
+     - 0
+     - 0 after the detailed route
+     - not read
+   * - slice release run of commit e19ac05, make from an empty build (:doc:`slice_route`)
+     - ``vwc_slice``
+     - detailed route; ECO round 1 not ended
+     - +0.13 ps (func, SS, global-route estimate)
+     - 0
+     - -30.03 ps (global-route estimate)
+     - 0
+     - 0 after the detailed route
+     - not read
    * - top run 28, fabric output clock gate RTL, make from synthesis (:doc:`top_route`)
      - ``vwc``
      - detailed route; ECO rounds not ended

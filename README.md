@@ -37,7 +37,8 @@ Open against the RTL at this commit:
 - A whole-line FP32 beat leaves 20 to 21 cycles after the beat, against 14
   (`+test=latency` fails at both levels and stands in `signoff/pending`; cause and
   trials in `runs/rtl_defects.rst`). Three trials that let a 16-byte record take
-  a merge entry met 14 cycles at both parities and are not taken yet.
+  a merge entry met 14 cycles at both parities (one of them only with few
+  entries open) and are not taken yet.
   Coverage, mutants and the gate-level runs need every run to pass, so they
   are not judged on this RTL either; the mended RTL without that run passed
   the bench (commit `dc43548`).
