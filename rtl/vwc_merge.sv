@@ -162,9 +162,16 @@ module vwc_merge #(
 
   assign head_record = head_valid && !head_fence && !gwrite_pending;
   assign merge_now = head_record && hit;
-  assign lookup_req = head_record && !hit && !head_wide && !spill_stall && free_exist;
+  // A 16-byte record that misses takes a free entry, so that the records of a
+  // whole-line beat complete their line there, unless the watermark is so high
+  // that an entry spills as soon as it is taken; then, or with no entry free,
+  // it is an array write.
+  logic wide_entry;
+
+  assign wide_entry = {1'b0, cfg_spill} < 5'(ENTRIES - 1);
+  assign lookup_req = head_record && !hit && (!head_wide || (wide_entry && !(|sibling))) && !spill_stall && free_exist;
   assign alloc_now = lookup_req && lookup_grant;
-  assign gwrite_req = head_record && !hit && head_wide && !(|sibling);
+  assign gwrite_req = head_record && !hit && head_wide && !(wide_entry && free_exist) && !(|sibling);
   assign head_pop = merge_now || alloc_now || gwrite_done || fence_pop;
 
   always_ff @(posedge clk) begin

@@ -1285,14 +1285,14 @@ module vwc_tb;
   endtask
 
   // FP32 beat whose records complete one line, its first granules written before
-  task automatic measure_beat(string kind, logic [33:0] line, int first);
+  task automatic measure_beat(string kind, logic [33:0] line, int first, int shift);
     int id;
     logic [3:0]   lane_mask;
     logic [151:0] address;
     for (int g = 0; g < first; g++)
       void'(queue_record(FP32_ENTRY, dword_at(line, 4 * g)));
     wait_queue_empty();
-    wait_cycles(100);
+    wait_cycles(100 + shift);
     lane_mask = '0;
     address = '0;
     for (int g = first; g < 4; g++) begin
@@ -1318,11 +1318,15 @@ module vwc_tb;
         void'(queue_record(FP16_ENTRY, dword_at(line, d)));
       measure("FP16", line, FP16_ENTRY, 14);
 
-      // FP32 line that fills in the array (O2)
+      // FP32 line that fills in the array (O2), at a watermark that leaves no 16-byte record an entry
+      apb_write(WATERMARK_OFFSET, 32'hf);
+      wait_loaded();
       line = line_at(slice, 3, 1);
       for (int d = 0; d < 12; d += 4)
         void'(queue_record(FP32_ENTRY, dword_at(line, d)));
       measure("FP32", line, FP32_ENTRY, 12);
+      apb_write(WATERMARK_OFFSET, 32'h2);
+      wait_loaded();
 
       // UNORM8 line
       line = line_at(slice, 4, 1);
@@ -1358,9 +1362,12 @@ module vwc_tb;
 
       // FP32 beats of four, three and two records that complete a line
       drain();
-      measure_beat("FP32 beat of four", line_at(slice, 24, 1), 0);
-      measure_beat("FP32 beat of three", line_at(slice, 25, 1), 1);
-      measure_beat("FP32 beat of two", line_at(slice, 26, 1), 2);
+      // at both parities of the cycle, against the two-cycle phases of the egress
+      for (int shift = 0; shift < 2; shift++) begin
+        measure_beat("FP32 beat of four", line_at(slice, 24 + 3 * shift, 1), 0, shift);
+        measure_beat("FP32 beat of three", line_at(slice, 25 + 3 * shift, 1), 1, shift);
+        measure_beat("FP32 beat of two", line_at(slice, 26 + 3 * shift, 1), 2, shift);
+      end
     end
     $display("FIGURE line_latency_cycles %0d", worst_latency);
     finish_run();
@@ -2063,6 +2070,10 @@ module vwc_tb;
   task automatic victim_orders();
     int steps [$];
 
+    // every 16-byte record goes to the array
+    apb_write(WATERMARK_OFFSET, 32'hf);
+    wait_loaded();
+
     // four fills and eight victims
     steps = '{-1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1};
     victim_order(48, steps);
@@ -2098,11 +2109,15 @@ module vwc_tb;
       victim_order(set, steps);
     end
     drain();
+    apb_write(WATERMARK_OFFSET, 32'h2);
+    wait_loaded();
   endtask
 
   // a line completed in the array by 16-byte records leaves at once, from every way and with every
   // tag bit at 1 and at 0
   task automatic way_tags();
+    apb_write(WATERMARK_OFFSET, 32'hf);
+    wait_loaded();
     for (int way = 0; way < 4; way++)
       for (int ones = 0; ones < 2; ones++) begin
         int          set;
@@ -2118,12 +2133,19 @@ module vwc_tb;
         expect_whole($sformatf("way %0d, tag bits at %0d", way, ones), set, high);
       end
     drain();
+    apb_write(WATERMARK_OFFSET, 32'h2);
+    wait_loaded();
   endtask
 
   // a complete merge entry hides its own way from the compare and no other
   // entry 0 holds a copy of way m and completes, and the next record completes the line in way l
   task automatic hidden_way();
     int cases [4][2] = '{'{0, 2}, '{0, 1}, '{0, 3}, '{1, 0}};
+
+    // With one entry open and the watermark at MERGE_ENTRIES - 2, every 16-byte record goes to the
+    // array, and the copy's allocation spills the open entry instead of waiting.
+    apb_write(WATERMARK_OFFSET, 32'(MERGE_ENTRIES - 2));
+    wait_loaded();
     foreach (cases[c]) begin
       int          set;
       logic [25:0] copied;
@@ -2131,6 +2153,7 @@ module vwc_tb;
       set = 8 + c;
       copied = 26'h2_1000 + 26'(c);
       completed = 26'h2_2000 + 26'(c);
+      slice_beat(UNORM8_ENTRY, 56, 26'h2_b000 + 26'(c), 0);
       for (int way = 0; way < 4; way++)
         slice_beat(FP32_ENTRY, set, way == cases[c][0] ? copied : way == cases[c][1] ? completed :
                                     26'h2_3000 + 26'(4 * c + way), 0);
@@ -2147,6 +2170,8 @@ module vwc_tb;
       expect_whole($sformatf("complete entry with a copy of way %0d", cases[c][0]), set, copied);
     end
     drain();
+    apb_write(WATERMARK_OFFSET, 32'h2);
+    wait_loaded();
   endtask
 
   // the compare behind a fill of its set takes the filled way from the write-back
