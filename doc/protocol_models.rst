@@ -244,9 +244,9 @@ cycle chosen by the checker, so the output can stall in any cycle.
        issued again, spill, and the operation of the record at the head
    * - t
      - input
-     - merge lookup of the record at the head, which merges on a hit, issues
-       an array write for a 16-byte miss, or allocates an entry and issues
-       its lookup for a narrower miss
+     - merge lookup of the record at the head, which merges on a hit, and on
+       a miss allocates an entry and issues its lookup or, for a 16-byte
+       record, issues an array write
    * - t+1
      - compare
      - The tag word is taken from the write-back register when that register
@@ -259,6 +259,13 @@ cycle chosen by the checker, so the output can stall in any cycle.
    * - every cycle
      - eviction
      - the oldest complete entry that may leave is sent, merged with its way
+
+A 16-byte record that misses every entry takes a free entry in the slice while
+``cfg_spill`` is below the entry count less one, the reset setting included.
+At that top watermark and above, or when no entry is free, it is an array
+write. Because a ``WATERMARK`` write takes effect at once, the checker chooses
+the path of such a record in every cycle in which an entry is free, so the
+model covers both settings and a change between two records.
 
 An operation in the compare stage ends in one of three ways. It is done. It
 holds in the stage, when it must send a line and the eviction output is busy,
@@ -393,9 +400,12 @@ model to its reset state, so the only states without progress are deadlocks.
 Results
 -------
 
-The figures below are from ``make model`` on this machine, on four threads,
-from an empty ``build/model``. The whole target, generation and compilation
-included, took 3 minutes 47 seconds. Repeated runs differ by a few seconds.
+The figures below are from ``make model MODEL_THREADS=3`` on this machine
+while other jobs kept it loaded, from an empty ``build/model``. The fence model
+passed. The tag-pipeline model ran past the 300 s limit with 13.9 million
+states explored, so the target failed, and its verifier, run again without the
+limit, reported no error after 312 s. Under the same load the model with every
+16-byte miss an array write had 9,905,652 states and took 175 s.
 
 .. list-table::
    :header-rows: 1
@@ -408,17 +418,17 @@ included, took 3 minutes 47 seconds. Repeated runs differ by a few seconds.
    * - ``vwc_fence``
      - 19,221,606
      - 80,519,040
-     - 117
+     - 248
      - no error
    * - ``vwc_slice_tag``
-     - 9,905,652
-     - 25,115,824
-     - 93
-     - no error
+     - 14,318,486
+     - 39,435,251
+     - 312
+     - no error, past the limit
 
-``make -j4 model-faults`` reported the expected error for all eleven switches
-in 3 minutes 18 seconds. Each copy runs on one thread, and the trace length
-counts the rules fired after reset.
+``make model-faults``, one copy at a time, reported the expected error for all
+eleven switches in 16 minutes 27 seconds under the same load. Each copy runs on
+one thread, and the trace length counts the rules fired after reset.
 
 .. list-table::
    :header-rows: 1
@@ -429,51 +439,54 @@ counts the rules fired after reset.
      - trace length
    * - ``FAULT_ADMISSION``
      - 318,811
-     - 6
+     - 9
      - 26
    * - ``FAULT_FLUSH_ORDER``
      - 430,757
-     - 8
+     - 15
      - 25
    * - ``FAULT_LABEL_REUSE``
      - 768,996
-     - 14
+     - 25
      - 25
    * - ``FAULT_FENCE_SEPARATE``
-     - 495,331
-     - 11
+     - 769,344
+     - 35
      - 11
    * - ``FAULT_STALE_WAY``
-     - 1,792,103
-     - 39
+     - 2,793,553
+     - 123
      - 13
    * - ``FAULT_SPILL_OVERWRITE``
-     - 370,187
-     - 8
+     - 602,022
+     - 25
      - 10
    * - ``FAULT_ENTRY_MASK_ONLY``
-     - 13,395
+     - 5,501
      - 0
-     - 7
+     - 6
    * - ``FAULT_ARRAY_NOT_TESTED``
-     - 4,209
+     - 5,488
      - 0
      - 6
    * - ``FAULT_SPILL_IN_FLUSH``
-     - 474,782
-     - 9
+     - 784,211
+     - 33
      - 10
    * - ``FAULT_NO_BYPASS``
-     - 4,128
+     - 5,302
      - 0
      - 6
    * - ``FAULT_YOUNGER_VICTIM``
-     - 5,658,752
-     - 159
+     - 8,494,070
+     - 497
      - 16
 
 Counterexamples
 ---------------
+
+In the tag-pipeline traces, a 16-byte record that is written to the array
+while an entry is free takes that path in the slice at the top watermark.
 
 Shared eviction bus (second review, case 1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -541,8 +554,11 @@ Lines never seen full (O1, O2)
 
 A line whose array granule and entry dwords together cover the line is never
 marked complete, and a line completed by two 16-byte records stays full in
-the array. Fullness taken as the union of the entry's mask and its copied
-array mask, and a test of the way's mask on every array write, remove both.
+the array. In the shortest trace for O1 both records are 16 bytes wide, the
+first written to the array and the second taking an entry, as when the
+watermark is lowered or an entry is freed between them. Fullness taken as the
+union of the entry's mask and its copied array mask, and a test of the way's
+mask on every array write, remove both.
 
 Entry spilled behind the walk (O3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -572,7 +588,9 @@ Directed sequences
 ~~~~~~~~~~~~~~~~~~
 
 Each counterexample becomes a directed sequence of the testbench at full
-size. The sequences below keep the order of events of the traces.
+size. The sequences below keep the order of events of the traces, and an FP32
+record that a sequence puts in the array needs the top watermark or every
+entry taken.
 
 .. list-table::
    :header-rows: 1

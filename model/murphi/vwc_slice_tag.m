@@ -773,7 +773,7 @@ end;
 
 -- one clock cycle
 
-procedure cycle(ready : boolean);
+procedure cycle(ready : boolean; wide_entry : boolean);
 var issue_free : boolean;
 var outcome : outcome_t;
 var i : entry_t;
@@ -882,7 +882,7 @@ begin
       undefine input;
       input.valid := false;
     elsif closed_entry_exists(input.address, input.epoch) then
-    elsif granule_record(input.mask) then
+    elsif granule_record(input.mask) & !(wide_entry & free_entries() > 0) then
       if issue_free then
         op := make_op(put_op, input.address, input.epoch);
         op.mask := input.mask;
@@ -1067,12 +1067,14 @@ end;
 
 -- clock
 
-ruleset ready : boolean do
+-- a 16-byte miss takes a free entry or is an array write, as the checker chooses, to cover every watermark.
+ruleset ready : boolean; wide_entry : boolean do
   rule "cycle"
-    fenced < EPOCHS | output_count > 0 | release.valid
+    (fenced < EPOCHS | output_count > 0 | release.valid) &
+    (!wide_entry | (input.valid & input.kind = record_item & granule_record(input.mask)))
   ==>
   begin
-    cycle(ready);
+    cycle(ready, wide_entry);
   end;
 endruleset;
 
