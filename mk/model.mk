@@ -1,8 +1,10 @@
 MODEL_SOURCE := model/murphi
 MODEL_BUILD := build/model
 MODEL_THREADS := 4
-MODEL_SECONDS := 300
-MODEL_FAULT_SECONDS := 600
+# the choice of path for a 16-byte miss grew the tag-pipeline model by half, to 312 s on three
+# threads of a loaded machine, so each limit is about twice the longest run seen
+MODEL_SECONDS := 600
+MODEL_FAULT_SECONDS := 1200
 MODEL_CC := cc -std=gnu11 -O2 -mcx16
 
 MODELS := vwc_fence vwc_slice_tag
@@ -43,11 +45,11 @@ $(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
 model: $(MODELS:%=$(MODEL_BUILD)/%.verifier)
 	@for name in $(MODELS); do \
 	  log=$(MODEL_BUILD)/$$name.log; \
-	  timeout $(MODEL_SECONDS) $(MODEL_BUILD)/$$name.verifier > $$log 2>&1; \
-	  status=$$?; \
-	  summary=$$(grep -a -v '^[[:space:]]*thread' $$log | grep -a -E 'states, .* rules fired in' | tail -1 | sed 's/^[[:space:]]*//'); \
+	  status=0; \
+	  timeout $(MODEL_SECONDS) $(MODEL_BUILD)/$$name.verifier > $$log 2>&1 || status=$$?; \
+	  summary=$$(grep -a -v '^[[:space:]]*thread' $$log | grep -a -E 'states, .* rules fired in' | tail -1 | sed 's/^[[:space:]]*//' || true); \
 	  if [ $$status -ne 0 ] || ! grep -a -q 'No error found' $$log; then \
-	    grep -a -v '^[[:space:]]*thread' $$log | grep -a -A2 'error trace for the error' | head -3; \
+	    grep -a -v '^[[:space:]]*thread' $$log | grep -a -A2 'error trace for the error' | head -3 || true; \
 	    echo "model $$name FAILED (exit $$status) $$summary"; \
 	    exit 1; \
 	  fi; \
