@@ -1368,6 +1368,22 @@ module vwc_tb;
         measure_beat("FP32 beat of three", line_at(slice, 25 + 3 * shift, 1), 1, shift);
         measure_beat("FP32 beat of two", line_at(slice, 26 + 3 * shift, 1), 2, shift);
       end
+
+      // FP32 beat of four over a line that already holds a way, its first dwords spilled by an FP16 or an
+      // FP32 record at WATERMARK 15
+      drain();
+      for (int shift = 0; shift < 2; shift++)
+        for (int wide = 0; wide < 2; wide++) begin
+          line = line_at(slice, 32 + 2 * shift + wide, 1);
+          apb_write(WATERMARK_OFFSET, 32'hf);
+          wait_loaded();
+          void'(queue_record(wide ? FP32_ENTRY : FP16_ENTRY, dword_at(line, 0)));
+          wait_queue_empty();
+          wait_cycles(40);
+          apb_write(WATERMARK_OFFSET, 32'h2);
+          wait_loaded();
+          measure_beat("FP32 beat over a way", line, 0, shift);
+        end
     end
     $display("FIGURE line_latency_cycles %0d", worst_latency);
     finish_run();
