@@ -206,13 +206,18 @@ module vwc_evict (
 
   // eviction select
   // A send that reads the array needs the data macros in the next cycle, so it
-  // waits while the previous operation still has a late write to do there.
-  assign send_take = send_valid && line_free && !data_busy && !data_issue && !(sel_has_way && late_armed);
+  // waits while the previous operation still has a late write to do there. A
+  // send that reads no granule frees its way without a command, because the
+  // command register would lose the address that a late write still needs.
+  logic send_read;
+
+  assign send_read = |sel_read;
+  assign send_take = send_valid && line_free && !data_busy && !data_issue && !(send_read && late_armed);
   assign free_valid = send_take && sel_has_way;
   assign free_set = sel_set;
   assign free_way = sel_way;
   assign free_epoch = sel_epoch;
-  assign send_cmd_valid = free_valid;
+  assign send_cmd_valid = send_take && send_read;
   assign send_cmd_addr = {sel_set, sel_way};
 
   assign send_cmd_read = sel_read;
@@ -220,7 +225,7 @@ module vwc_evict (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       line_state <= LINE_EMPTY;
-    end else if (send_take && sel_has_way) begin
+    end else if (send_take && send_read) begin
       line_state <= LINE_WAIT;
     end else if (send_take) begin
       line_state <= LINE_HELD;

@@ -165,13 +165,14 @@ module vwc_merge #(
   // A 16-byte record that misses takes a free entry, so that the records of a
   // whole-line beat complete their line there, unless the watermark is so high
   // that an entry spills as soon as it is taken; then, or with no entry free,
-  // it is an array write.
+  // it is an array write. On a miss every matching entry is a sibling, so the
+  // match alone holds the record, and completeness stays out of this cone.
   logic wide_entry;
 
   assign wide_entry = {1'b0, cfg_spill} < 5'(ENTRIES - 1);
-  assign lookup_req = head_record && !hit && (!head_wide || (wide_entry && !(|sibling))) && !spill_stall && free_exist;
+  assign lookup_req = head_record && !hit && (!head_wide || (wide_entry && !(|match))) && !spill_stall && free_exist;
   assign alloc_now = lookup_req && lookup_grant;
-  assign gwrite_req = head_record && !hit && head_wide && !(wide_entry && free_exist) && !(|sibling);
+  assign gwrite_req = head_record && !hit && head_wide && !(wide_entry && free_exist) && !(|match);
   assign head_pop = merge_now || alloc_now || gwrite_done || fence_pop;
 
   always_ff @(posedge clk) begin
@@ -285,6 +286,8 @@ module vwc_merge #(
 
   // the send decides on the fields that release the way, and the line register
   // takes the rest from the registered select
+  // An entry full by its own mask reads no granule, so it frees its way and
+  // leaves like an entry without one.
   always_comb begin
     sel_set = '0;
     sel_way = '0;
@@ -299,6 +302,8 @@ module vwc_merge #(
       end
       if (send_onehot[i] && has_way[i]) begin
         sel_has_way = 1'b1;
+      end
+      if (send_onehot[i] && has_way[i] && !full_own[i]) begin
         for (int g = 0; g < 4; g++) begin
           sel_read[g] = sel_read[g] | (|array_mask[i][4*g +: 4]);
         end
