@@ -409,8 +409,11 @@ Project findings
        1,000 cycles with the virus pattern at other base addresses).
      - high
      - Fixed. A direct slice's line is admitted only once both beats are in
-       its receive buffer. Beat 1 of a pair line can still arrive a cycle
-       late, which was seen only below full rate.
+       its receive buffer. Beat 1 of a pair line can still reach the pair
+       register a cycle late. The admission then loses a slot while other
+       lines wait, which happens only while the pair's receive buffers are
+       not backlogged, as among the first lines of a full-rate stream, and
+       leaves the sustained rate unchanged.
      - ``+test=line_rate``
    * - P15
      - A beat held in the ingress skid buffer was converted with the
@@ -435,13 +438,11 @@ Project findings
        because its four 16-byte records are array writes issued three cycles
        apart.
      - high
-     - Open. Issuing one array write a cycle alone gave 15 cycles in a trial.
-       A record that takes an entry when a record of its line follows it
-       gave 15 on the direct slices. Taking an entry while more entries than
-       the watermark plus one are free gave 14 at both parities, but only
-       with few entries open, and at the reset watermark several sequences
-       then no longer reach their cases. Taking an entry whenever one is
-       free gave 14, and so did the same below a watermark of
-       ``MERGE_ENTRIES`` - 1. These change the plan's rule that such a
-       record goes to the array, and none is taken yet.
-     - ``+test=latency`` (fails, listed in ``signoff/pending``)
+     - Fixed. A 16-byte record that misses takes a free merge entry, as a
+       narrower record does, unless the watermark is ``MERGE_ENTRIES`` - 1 or
+       more, where an entry would spill as soon as it is taken. A whole-line
+       FP32 beat then leaves after 13 to 14 cycles. At those high watermarks
+       the record is still an array write and the limit is not met, which
+       the interface manual's ``WATERMARK`` row states.
+     - ``+test=latency`` (beats of four, three and two FP32 records at both
+       cycle parities)

@@ -141,11 +141,13 @@ one line therefore reach their slice in lane order. Each queue sends at most
 one record a cycle across its slice port.
 
 Inside the slice, a record that hits an open merge entry of the same line and
-epoch merges into it. A 16-byte record that misses goes through the tag
-pipeline straight to its granule macro. A narrower record that misses
-allocates a merge entry. Lines leave the slice as two beats on its eviction
-port when they are full, when capacity forces them out, or when a fence
-closes their epoch.
+epoch merges into it. A record that misses allocates a free merge entry, so
+the four records of a whole-line FP32 beat complete their line in one entry.
+A 16-byte record that misses goes through the tag pipeline straight to its
+granule macro instead when no entry is free, or when ``cfg_spill`` is
+``MERGE_ENTRIES`` - 1 or more, because an entry would then spill as soon as it
+is taken. Lines leave the slice as two beats on its eviction port when they
+are full, when capacity forces them out, or when a fence closes their epoch.
 
 The egress queue admits the lines of the four slices into a 128-line store
 and sends them to the fabric oldest epoch first, as two beats each. Within an
@@ -361,7 +363,7 @@ unused, which costs capacity and never correctness.
      - the oldest spillable entry
      - 2
    * - array write
-     - a 16-byte record that missed all entries
+     - a 16-byte record that missed all entries and takes none
      - 3
    * - lookup
      - an allocation
@@ -422,7 +424,9 @@ every two cycles.
 
 A complete merge entry leaves at once, oldest first. If it holds an array way,
 the granules that the array holds are read, the entry's dwords are merged over
-them, and the way is freed. A line that a put completes in the array is read
+them, and the way is freed. An entry whose own dwords cover the line reads
+nothing and frees its way without a data command, so it leaves as fast as an
+entry without a way. A line that a put completes in the array is read
 out the same way, and so is a victim or a line found by the walk. A send that
 needs the array waits while a late write is still to come, and every send
 waits while a data operation issues or holds the compare stage. The send
@@ -470,7 +474,8 @@ flush once the compare stage is empty. The flush has three phases.
 
 #. The token stays at the head while all merge entries of epoch e are sent,
    complete or not. An entry that holds an array way is merged with it, the
-   entry's dwords taking priority, its way is freed and one line is sent.
+   entry's dwords taking priority (with no read when they cover the line), its
+   way is freed and one line is sent.
    Because the token blocks the head, no younger record allocates an entry
    before all entries of e have left.
 #. The token is removed and the walk visits the sets in the map of epoch e. The
@@ -1285,9 +1290,9 @@ for the lookup of an entry behind a spilled one takes longer. A line that finds
 the fabric output busy goes through the store, which is contention and outside
 the limit.
 
-The latency run (``+test=latency``) on the RTL at commit ``7aadef2``, with
-``MERGE_ENTRIES`` at 8, measured each kind of line on each of the four
-slices:
+The latency run (``+test=latency``) on the RTL at commit ``d5cfddb``, with
+``MERGE_ENTRIES`` at 6 and the reset watermark, measured each kind of line on
+each of the four slices (local Verilator build of the testbench):
 
 .. list-table::
    :header-rows: 1
@@ -1295,19 +1300,36 @@ slices:
    * - line
      - cycles
    * - FP16, completed in a merge entry
-     - 10
+     - 10 to 11
    * - FP32, completed in the array
      - 11 to 12
    * - UNORM8, completed in a merge entry
      - 10 to 11
-   * - FP32 granule in the array, then FP16 records
-     - 11
+   * - FP32 granule, then FP16 records
+     - 10 to 11
    * - spilled, then completed
      - 13
    * - first line after a fence
+     - 10 to 11
+   * - FP32 beat of four records, a whole line
+     - 13 to 14
+   * - FP32 beat of three records that completes a line
+     - 12 to 13
+   * - FP32 beat of two records that completes a line
      - 11 to 12
+   * - FP32 beat of four records over a line with an array way
+     - 13 to 14
    * - worst (``FIGURE line_latency_cycles``)
-     - 13, against the limit of 14
+     - 14, against the limit of 14
+
+The FP32 beats meet the limit because their records complete the line in a
+merge entry, and an entry whose own dwords cover the line leaves without an
+array read. At a watermark of ``MERGE_ENTRIES`` - 1 or more each 16-byte
+record is an array write, and the merge unit holds the record at the head
+until its compare returns, so the four records of a beat issue three cycles
+apart and the line leaves 20 to 21 cycles after the beat. A probe build of the
+testbench measured this at watermarks ``MERGE_ENTRIES`` - 1 and 15 on the RTL
+of commit ``2275256``, with ``MERGE_ENTRIES`` at 4, 6 and 12.
 
 Throughput
 ~~~~~~~~~~
@@ -1459,7 +1481,9 @@ port. It holds the following runs, which take at most 40 s together.
        ``fp16_records_per_kcycle``, ``lines_per_kcycle``
    * - ``+test=latency``
      - single lines with no contention: FP16 in an entry, FP32 in the array,
-       FP32 then FP16, spill then complete, a line after a fence
+       FP32 then FP16, spill then complete, a line after a fence, FP32 beats
+       of four, three and two records that complete a line, and of four over
+       a line with an array way, at both cycle parities
      - ``FIGURE line_latency_cycles``, the largest, at most 14
    * - ``+test=reset``
      - each reset alone in mid-traffic and both together, at the minimum

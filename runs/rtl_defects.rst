@@ -4,9 +4,9 @@ RTL defects found after the layout
 Four defects of the frozen RTL were reported against the interface manual,
 each with its input and its cause. Each got a directed sequence in the
 testbench first, which was run on the RTL before the mend and failed, and
-three were mended. The runs below used Verilator builds of the testbench in
-scratch clones, and ``signoff run --only bench`` on the merged tree (commit
-``dc43548``). No layout has been made of the mended RTL yet.
+all four were mended, the last in commit ``2275256``. The runs below used
+Verilator builds of the testbench in scratch clones, and ``signoff run --only
+bench`` on the merged trees.
 
 Egress admission at four FP16 records a cycle
 ---------------------------------------------
@@ -113,8 +113,8 @@ Merged tree
 three mends, twelve runs): PASS, ``fp16_records_per_kcycle`` 4000,
 ``lines_per_kcycle`` 500.1, ``line_latency_cycles`` 13.
 
-FP32 line latency (not mended)
-------------------------------
+FP32 line latency
+-----------------
 
 A whole-line FP32 beat leaves 20 to 21 cycles after the beat, a beat of three
 records that completes a line 17 to 18 and one of two 14 to 15, against 14
@@ -245,8 +245,81 @@ review's case 3, the hidden way) would write the granule at watermark 15 and
 the narrow records at the reset watermark. This is the candidate for the
 mend; it has had no review, coverage or mutant run yet.
 
-None of these trials is taken yet. The mend that is taken must keep the limit with
-entries open, move the affected sequences to settings that still reach their
-cases, and state the rule in the specification and in the interface manual's
-``WATERMARK`` row.
+The mend
+~~~~~~~~
+
+The last trial was taken in commit ``2275256``. A 16-byte record that misses
+takes a free merge entry, as a narrower record does, unless ``cfg_spill`` is
+``MERGE_ENTRIES`` - 1 or more, where an entry would spill as soon as it is
+taken. With no entry free, or at those watermarks, the record is an array
+write as before. In ``vwc_merge.sv`` this is a compare of the 4-bit watermark
+with a constant and one term each in ``lookup_req`` and ``gwrite_req``, and no
+flop. A spill at the watermark keeps an entry free, so the limit holds with
+partial lines open at every watermark up to ``MERGE_ENTRIES`` - 2.
+
+``+test=latency`` on the mended RTL (local Verilator build of ``2275256``,
+``MERGE_ENTRIES`` 6, reset watermark), worst of the four slices:
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat
+     - before (``894a46b``)
+     - after (``2275256``)
+   * - four FP32 records, a whole line
+     - 20 to 21
+     - 13 to 14
+   * - three FP32 records that complete a line
+     - 17 to 18
+     - 12 to 13
+   * - two FP32 records that complete a line
+     - 14 to 15
+     - 11 to 12
+   * - ``FIGURE line_latency_cycles``
+     - 21
+     - 14
+
+The twelve runs of that build passed, and so did ``signoff run
+signoff/vwc_slice.toml --only bench,coverage,mutants`` for bench and coverage
+(its only finding: the pending rows of the latency run and of coverage had
+nothing left to hold).
+
+A design review of ``2275256`` (probe builds of the testbench with
+``MERGE_ENTRIES`` 4, 6 and 12, 2,352 lines at 6 over every watermark, 0 to 5
+partial lines open, both parities, first granules in an entry or in the array,
+and 72 random runs with the watermark rewritten during traffic) found no
+functional fault and three more cases:
+
+- A whole-line FP32 beat over a line that already holds an array way took 15
+  cycles in 82 of 240 such lines at every watermark up to 4. The entry copied
+  the way at its lookup, and the send then read the array and merged it,
+  although the entry's own dwords covered the line. Commit ``d5cfddb`` sends
+  such an entry without a read: it frees its way with no data command and
+  leaves on the path of an entry without a way. The latency run's new
+  sequence (``FP32 beat over a way``, commit ``af107ee``) failed on
+  ``2275256`` with ``left 15 cycles after its completing beat, limit 14`` and
+  reads 13 to 14 on ``d5cfddb``. The twelve runs, 20 more random seeds and the
+  review's probes pass on ``d5cfddb``, with the probe's worst line at 14 for
+  every watermark up to 4.
+- At a watermark of ``MERGE_ENTRIES`` - 1 or more the FP32 beats take 20 to 21,
+  17 to 18 and 14 to 15 cycles, as before the mend. The interface manual's
+  latency rule and ``WATERMARK`` row now state that condition.
+- One beat whose four lanes complete four lines of one slice sends the later
+  lines 3 to 4 cycles apart, 19 to 26 cycles after the beat, as before the
+  mend. The interface manual now names this as contention.
+
+The same commit takes the entries' completeness out of the new lookup term
+(``!(|match)`` for ``!(|sibling)``, equal on a miss), which the review gave as
+a timing risk on the slice's worst path. Neither change has had synthesis or
+timing yet.
+
+The review also counted the array writes of each sequence on ``2275256`` and
+found sequences that, at the reset watermark, no longer reach the 16-byte array
+writes they were written for, because those records now take entries: in
+``+test=review`` the cases from O2 to the younger-line fence trace and the tag
+model's fence-over-an-entry and write-back bypass traces (no array write), in
+``+test=latency`` the FP32-then-FP16 case, in ``+test=fence_storm`` the lone
+slice (no put at all, so the guard of commit ``b98c1ec`` has no compare-stage
+put to wait on), and in ``+test=capacity`` the hidden-way case and the second
+review's case 3 at watermark 0.
 
