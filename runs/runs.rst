@@ -656,3 +656,12 @@ it, and the DRC count is the detailed router's. Area is the design area that
      - 0
      - 0 after the detailed route
      - not read
+   * - slice release run of commit 2275256, make from an empty build (:doc:`slice_route`)
+     - ``vwc_slice``
+     - detailed route; ECO round 1 not ended
+     - +0.26 ps (func, SS, global-route estimate); -51.88 ps on the routed extraction
+     - 0
+     - -5.70 ps (global-route estimate); -7.95 ps on the routed extraction
+     - 0
+     - 0 after the detailed route
+     - not read

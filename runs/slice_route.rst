@@ -317,3 +317,35 @@ picture of the detailed route is ``vwc_slice_e19ac05_route.png``.
 
 The detailed route stayed at 9 violations from its fourth iteration through
 the guides-tiles iteration and cleared them in the stubborn-tiles iteration.
+
+Release run of commit 2275256
+-----------------------------
+
+On 2026-12-30 a clone of commit ``2275256`` (the four mends without the
+no-read send of ``d5cfddb``) with an empty build folder ran ``make route-slice
+THREADS=8`` and then ``make signoff-slice THREADS=8 SIGNOFF_THREADS=10``. The
+picture of the detailed route is ``vwc_slice_2275256_route.png``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - global route
+     - no overflow (29.4% of the M2 to M6 resources), 404,434 um; before
+       repair setup -67.09 ps and hold -7.17 ps, after repair setup +0.26 ps
+       (TNS 0) and hold -5.70 ps (TNS -13.28 ps) on the routed estimate
+   * - detailed route
+     - 0 violations, 339,849 um, 418,903 vias, 2 h 21 min, peak 16.6 GB
+   * - ECO round 1, before its edits
+     - setup -51.88 ps (TNS -523.27 ps) and hold -7.95 ps (TNS -27.31 ps) on
+       the extraction of the detailed route; 4 clock drivers upsized, 130
+       hold buffers placed, 2 drivers upsized for slew
+
+The round's detailed route of the changed nets had reached 40% with 3,532
+violations when the session stopped, which ended the run. The layout holds
+the RTL before ``d5cfddb``, so it serves as a run of the flow only. Its
+detailed route and first ECO extraction show the same gap as earlier release
+runs between the global-route estimate and the routed extraction (+0.26 ps
+against -51.88 ps).
+

@@ -24,40 +24,36 @@ ports red, the top's registers by unit.
 ## Status
 
 The design is not signed off, and no layout holds the RTL at this commit.
-The RTL has changed twice since its freeze (below), and the next layout of
-both levels, with the ECO rounds it needs and a whole sign-off run of each, is
-still to be made. Until then the last recorded runs stand: the slice's
-SIGNOFF PASS (slice sign-off run 7) and the top's SIGNOFF OPEN on slack alone
-(top sign-off run 7 on top run 20: setup -11.8 ps at SS in func on 43
-endpoints, hold +9.7 ps at FF; `runs/signoff_runs.rst`). Neither layout holds
-the RTL at this commit.
+The RTL has changed since its freeze (below) to mend four defects, and the
+next layout of both levels, with the ECO rounds it needs and a whole sign-off
+run of each, is still to be made. Until then the last recorded runs stand:
+the slice's SIGNOFF PASS (slice sign-off run 7) and the top's SIGNOFF OPEN on
+slack alone (top sign-off run 7 on top run 20: setup -11.8 ps at SS in func on
+43 endpoints, hold +9.7 ps at FF; `runs/signoff_runs.rst`). Neither layout
+holds the RTL at this commit.
 
 Open against the RTL at this commit:
 
-- A whole-line FP32 beat leaves 20 to 21 cycles after the beat, against 14
-  (`+test=latency` fails at both levels and stands in `signoff/pending`; cause and
-  trials in `runs/rtl_defects.rst`). Three trials that let a 16-byte record take
-  a merge entry met 14 cycles at both parities (one of them only with few
-  entries open) and are not taken yet.
-  Coverage, mutants and the gate-level runs need every run to pass, so they
-  are not judged on this RTL either; the mended RTL without that run passed
-  the bench (commit `dc43548`).
-- The slice of this RTL, built by make from an empty build folder, has
-  reached detailed route with 0 violations (global route setup +0.13 ps,
-  hold -30.03 ps on the routed estimate; `runs/slice_route.rst`, release run
-  of commit `e19ac05`). Its ECO rounds and sign-off had not ended at this
-  commit, and the FP32 latency mend will change the slice again.
-- The top's fabric output clock gate of commit `8fb5bcb` has been laid out
-  only to detailed route (top run 28, `runs/top_route.rst`); its global route
-  missed by 76.0 ps through the one gate between `fab_ready` and the clock
-  gate's enable, which the placement now holds beside the pin
-  (`PORT_CLOCK_GATE`, not yet run on the top).
+- The slice of this RTL is being built by make from an empty build folder
+  (`runs/slice_route.rst`, release runs). The release run of commit
+  `2275256`, one RTL change earlier, reached detailed route with 0 violations
+  (global route setup +0.26 ps, hold -5.70 ps on the routed estimate) and
+  ended in its first ECO round when the session stopped.
+- The top has not been laid out on the RTL of the four mends. Its fabric
+  output clock gate of commit `8fb5bcb` has been laid out only to detailed
+  route (top run 28, `runs/top_route.rst`); its global route missed by
+  76.0 ps through the one gate between `fab_ready` and the clock gate's
+  enable, which the placement now holds beside the pin (`PORT_CLOCK_GATE`,
+  not yet run on the top).
 - The Liberty views by mode (the slice's with `scan_en` and `test_mode` free,
   the top's for func and for shift) are written by the committed flow but
   have not been written on a layout.
-- `make signoff` has not passed from an empty build folder: the slice that it
-  built at commit `7518a08` missed setup by 16.0 ps, and the top has not been
-  built that way (`signoff/pending`, make_rebuild).
+- The gate-level runs have not been run on netlists of this RTL.
+- At a watermark of `MERGE_ENTRIES` - 1 or more a whole-line FP32 beat
+  leaves 20 to 21 cycles after the beat, as before the mend; the interface
+  manual states the latency limit for a watermark of 4 or less.
+- `make signoff` has not passed from an empty build folder (`signoff/pending`,
+  make_rebuild).
 
 `flow/promote_nets.tcl` (long nets routed again on M6 and M7) and the ECO's
 optional clone, move, skew and pull steps stay in the tree for the trials of
@@ -74,6 +70,8 @@ needs a failing test or report as its reason. Changes since:
 | `2f0e325` | a direct slice's line admitted only with both beats in its receive buffer | `+test=line_rate` failed: the fabric idled while complete lines waited |
 | `e4f7637` | the conversion kind taken with the beat at the ingress | the FORMAT cases of `+test=formats` failed: held beats converted with later kinds |
 | `b98c1ec` | the fence token no longer waits for the compare stage | the lone-slice sequence of `+test=fence_storm` hung with `evict_ready` one cycle in three |
+| `2275256` | a 16-byte record that misses takes a free merge entry, unless `cfg_spill` is `MERGE_ENTRIES` - 1 or more | the whole-line FP32 beats of `+test=latency` left 20 to 21 cycles after the beat, against 14 |
+| `d5cfddb` | an entry full by its own mask frees its way without an array read | the latency run's FP32 beat over a line with an array way left 15 cycles after the beat |
 
 Figures come from the runs and commits named in the source column. Timing is
 at SS (0.63 V, 100 C).
@@ -88,7 +86,7 @@ at SS (0.63 V, 100 C).
 | slew | at most 0.32 ns | slice 0 pins over (worst 0.2881 ns); top run 20 0 pins over (worst 0.2835 ns); top run 19 0 pins over (worst 0.2818 ns) | `runs/signoff_runs.rst`, slice run 4, top runs 7 and 6 |
 | FP16 records per 1,000 cycles | at least 4000 | 4000.0, and every beat taken in `+test=line_rate` at every phase | testbench `+test=virus` and `+test=line_rate`, `signoff --only bench` on commit `dc43548` |
 | lines per 1,000 cycles | at least 500 | 500.1 | testbench `+test=virus`, `signoff --only bench` on commit `dc43548` |
-| line latency | at most 14 cycles | 20 to 21 (a whole-line FP32 beat; 17 to 18 for three records, 14 to 15 for two), unmet; 13 for the other cases | testbench `+test=latency` on the RTL of commit `894a46b`, local Verilator build (`runs/rtl_defects.rst`) |
+| line latency | at most 14 cycles | 14 (FP32 beats of four records 13 to 14, three 12 to 13, two 11 to 12; 10 to 13 for the other cases), at a watermark of 4 or less | testbench `+test=latency` on the RTL of commit `d5cfddb`, local Verilator build; `FIGURE line_latency_cycles` 14 in `signoff --only bench`, CI on `d5cfddb` |
 | testbench | every run passes | 11 of 11 at both levels, from zero, all ones and random starts; top bench 15 of 15 on the APB change | `make check`, function steps, CI on commit `c568666`; random starts on commit `1ff56e2` (review table, P11); `signoff --only design,bench,coverage` on commit `072ca10` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `make check`, coverage steps, CI on commit `29c809d`; sign-off runs slice 4 and top 1 (commit `9744e48`) |
 | mutants | 26 of 30, 14 of 20 in control | top pass (two survivors), slice 28 and 16 (pass) | `signoff --only mutants` on commit `072ca10`; sign-off run slice 4 (commit `9744e48`) |
@@ -102,10 +100,9 @@ Closed: the specification and interface manual, the protocol models, the
 testbench with coverage, the constraints, scan stitching and CI. The slice's
 SIGNOFF PASS and the top's routing, DRC, LVS, IR drop, port skew, clock-pin
 slew, slew and hold (top run 20, whole run) hold for the RTL before commit
-`8fb5bcb` and must be made again on the RTL at this commit. Open: the FP32
-line latency, the top's setup, flat timing, the virus transitions on 40
-internal buses and the build from an empty folder, which `signoff/pending`
-lists.
+`8fb5bcb` and must be made again on the RTL at this commit. Open: the top's
+setup, flat timing, the virus transitions on 40 internal buses and the build
+from an empty folder, which `signoff/pending` lists.
 
 ## Building and testing
 
