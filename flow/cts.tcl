@@ -436,7 +436,8 @@ write_db [file rootname $::env(OUTPUT)]_tree.odb
 # setup and hold repair at both corners
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -max_utilization 75
-repair_timing -hold -hold_margin 15 -max_buffer_percent 30 -max_utilization 75
+# The slice's scan inputs take about 9,500 hold buffers, 30% of its cells, so the cap is 40%.
+repair_timing -hold -hold_margin 15 -max_buffer_percent 40 -max_utilization 75
 repair_design
 detailed_placement
 optimize_mirroring
