@@ -163,16 +163,12 @@ module vwc_merge #(
   assign head_record = head_valid && !head_fence && !gwrite_pending;
   assign merge_now = head_record && hit;
   // A 16-byte record that misses takes a free entry, so that the records of a
-  // whole-line beat complete their line there, unless the watermark is so high
-  // that an entry spills as soon as it is taken; then, or with no entry free,
-  // it is an array write. On a miss every matching entry is a sibling, so the
-  // match alone holds the record, and completeness stays out of this cone.
-  logic wide_entry;
-
-  assign wide_entry = {1'b0, cfg_spill} < 5'(ENTRIES - 1);
-  assign lookup_req = head_record && !hit && (!head_wide || (wide_entry && !(|match))) && !spill_stall && free_exist;
+  // whole-line beat complete their line there; with no entry free it is an
+  // array write. On a miss every matching entry is a sibling, so the match
+  // alone holds the record, and completeness stays out of this cone.
+  assign lookup_req = head_record && !hit && (!head_wide || !(|match)) && !spill_stall && free_exist;
   assign alloc_now = lookup_req && lookup_grant;
-  assign gwrite_req = head_record && !hit && head_wide && !(wide_entry && free_exist) && !(|match);
+  assign gwrite_req = head_record && !hit && head_wide && !free_exist && !(|match);
   assign head_pop = merge_now || alloc_now || gwrite_done || fence_pop;
 
   always_ff @(posedge clk) begin
@@ -212,14 +208,24 @@ module vwc_merge #(
 
   // send candidates
   // During a flush every entry of the flushed epoch leaves whether full or not,
-  // and no entry of a younger epoch leaves.
+  // and no entry of a younger epoch leaves. Outside a flush an entry that the
+  // head's record completes leaves in the cycle of that merge, because its data
+  // is read from the entry one cycle after the send.
+  logic [ENTRIES-1:0] merge_entry;
+  logic [ENTRIES-1:0] completing;
+  logic [ENTRIES-1:0] own_full;
   logic [ENTRIES-1:0] sendable;
   logic [ENTRIES-1:0] send_onehot;
   logic [ENTRIES-1:0] flush_match;
 
+  assign merge_entry = head_record ? mergeable : '0;
+
   for (genvar i = 0; i < ENTRIES; i++) begin : send
+    assign completing[i] = merge_entry[i] && &(mask[i] | rec_mask | (has_way[i] ? array_mask[i] : 16'h0000));
+    assign own_full[i] = full_own[i] || (merge_entry[i] && &(mask[i] | rec_mask));
     assign flush_match[i] = valid[i] && member[i];
-    assign sendable[i] = valid[i] && lookup_done[i] && !(|blocked[i]) && !spill_t1[i] && (flushing ? member[i] : complete[i]);
+    assign sendable[i] = valid[i] && lookup_done[i] && !(|blocked[i]) && !spill_t1[i] &&
+                         (flushing ? member[i] : complete[i] || completing[i]);
   end
 
   assign send_onehot = oldest(sendable);
@@ -236,7 +242,11 @@ module vwc_merge #(
 
   assign spill_onehot = oldest(spillable);
   assign spill_index = encode(spill_onehot);
-  assign spill_req = free_count <= {1'b0, cfg_spill} && |spillable && !(head_valid && head_fence);
+  // The entry that the head's record merges in this cycle does not spill, so
+  // that the records of one line that a beat delivers complete it at every
+  // watermark. A spillable entry that matches is mergeable, so the head pops.
+  assign spill_req = free_count <= {1'b0, cfg_spill} && |spillable && !(head_valid && head_fence)
+                     && !(head_record && |(spill_onehot & match));
 
   always_comb begin
     spill_line = '0;
@@ -303,7 +313,7 @@ module vwc_merge #(
       if (send_onehot[i] && has_way[i]) begin
         sel_has_way = 1'b1;
       end
-      if (send_onehot[i] && has_way[i] && !full_own[i]) begin
+      if (send_onehot[i] && has_way[i] && !own_full[i]) begin
         for (int g = 0; g < 4; g++) begin
           sel_read[g] = sel_read[g] | (|array_mask[i][4*g +: 4]);
         end
@@ -378,12 +388,10 @@ module vwc_merge #(
   // so that only the valid bit waits for the allocation decision. An entry waits
   // for its older copies by their valid bits, one cycle behind their release.
   logic [ENTRIES-1:0] write_entry;
-  logic [ENTRIES-1:0] merge_entry;
   logic [ENTRIES-1:0] alloc_onehot;
   logic [ENTRIES-1:0] freed;
   logic [ENTRIES-1:0] look_entry;
 
-  assign merge_entry = head_record ? mergeable : '0;
   assign write_entry = head_record ? (mergeable | free_onehot) : '0;
   assign alloc_onehot = alloc_now ? free_onehot : '0;
   assign freed = (send_take ? send_onehot : '0) | (spill_commit ? spill_t1 : '0);

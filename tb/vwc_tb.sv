@@ -1285,14 +1285,14 @@ module vwc_tb;
   endtask
 
   // FP32 beat whose records complete one line, its first granules written before
-  task automatic measure_beat(string kind, logic [33:0] line, int first, int shift);
+  task automatic measure_beat(string kind, logic [33:0] line, int first, int shift, int idle = 100);
     int id;
     logic [3:0]   lane_mask;
     logic [151:0] address;
     for (int g = 0; g < first; g++)
       void'(queue_record(FP32_ENTRY, dword_at(line, 4 * g)));
     wait_queue_empty();
-    wait_cycles(100 + shift);
+    wait_cycles(idle + shift);
     lane_mask = '0;
     address = '0;
     for (int g = first; g < 4; g++) begin
@@ -1303,6 +1303,39 @@ module vwc_tb;
     latency_armed = 1;
     id = queue_beat(lane_mask, address, FP32_ENTRY, 0);
     judge_latency(kind, line, id);
+  endtask
+
+  // FP16 beat of four records that completes a line whose first half came in an earlier beat
+  task automatic measure_half(string kind, logic [33:0] line, int shift, int idle);
+    int id;
+    void'(queue_beat(4'hf, lanes(dword_at(line, 0), dword_at(line, 2), dword_at(line, 4), dword_at(line, 6)),
+                     FP16_ENTRY, 0));
+    wait_queue_empty();
+    wait_cycles(idle + shift);
+    latency_line = line;
+    latency_armed = 1;
+    id = queue_beat(4'hf, lanes(dword_at(line, 8), dword_at(line, 10), dword_at(line, 12), dword_at(line, 14)),
+                    FP16_ENTRY, 0);
+    judge_latency(kind, line, id);
+  endtask
+
+  // the shapes above at every WATERMARK value, on each slice and at both cycle parities
+  task automatic latency_watermarks(int slice);
+    for (int watermark = 0; watermark < 16; watermark++) begin
+      apb_write(WATERMARK_OFFSET, 32'(watermark));
+      wait_loaded();
+      for (int shift = 0; shift < 2; shift++) begin
+        int index;
+        index = 16 + 2 * watermark + shift;
+        measure_beat($sformatf("WATERMARK %0d FP32 beat of four", watermark), line_at(slice, 40, index), 0, shift, 30);
+        measure_beat($sformatf("WATERMARK %0d FP32 beat of three", watermark), line_at(slice, 41, index), 1, shift, 30);
+        measure_beat($sformatf("WATERMARK %0d FP32 beat of two", watermark), line_at(slice, 42, index), 2, shift, 30);
+        measure_half($sformatf("WATERMARK %0d FP16 second half", watermark), line_at(slice, 43, index), shift, 40);
+      end
+    end
+    apb_write(WATERMARK_OFFSET, 32'h2);
+    wait_loaded();
+    drain();
   endtask
 
   task automatic test_latency();
@@ -1384,6 +1417,7 @@ module vwc_tb;
           wait_loaded();
           measure_beat("FP32 beat over a way", line, 0, shift);
         end
+      latency_watermarks(slice);
     end
     $display("FIGURE line_latency_cycles %0d", worst_latency);
     finish_run();
@@ -3329,6 +3363,7 @@ module vwc_tb;
       "reset": cycle_limit = 90000;
       "capacity": cycle_limit = 120000;
       "formats": cycle_limit = 120000;
+      "latency": cycle_limit = 120000;
       default: cycle_limit = 60000;
     endcase
 

@@ -692,6 +692,14 @@ begin
   return c;
 end;
 
+-- the input stage's record merges into entry i in this cycle
+function merges_input(i : entry_t) : boolean;
+begin
+  return input.valid & input.kind = record_item & !replay.valid &
+         entry[i].valid & !entry[i].spilling & !entry[i].complete &
+         entry[i].address = input.address & entry[i].epoch = input.epoch;
+end;
+
 function sendable(i : entry_t) : boolean;
 begin
   return entry[i].valid & entry[i].complete & !entry[i].lookup & !younger(entry[i].epoch);
@@ -856,8 +864,10 @@ begin
     issue_free := false;
   end;
 
+  -- the entry that the input stage's record merges in this cycle does not spill
   if issue_free & !replay.valid & (!token_at_head() | FAULT_SPILL_IN_FLUSH) &
-     free_entries() <= watermark & exists j : entry_t do spillable(j) endexists then
+     free_entries() <= watermark & exists j : entry_t do spillable(j) endexists &
+     !merges_input(spill_candidate()) then
     i := spill_candidate();
     entry[i].spilling := true;
     op := make_op(spill_op, entry[i].address, entry[i].epoch);
@@ -1067,7 +1077,8 @@ end;
 
 -- clock
 
--- a 16-byte miss takes a free entry or is an array write, as the checker chooses, to cover every watermark.
+-- a 16-byte miss takes a free entry or is an array write, as the checker chooses; the RTL takes one whenever
+-- one is free, which is one of the choices.
 ruleset ready : boolean; wide_entry : boolean do
   rule "cycle"
     (fenced < EPOCHS | output_count > 0 | release.valid) &
