@@ -439,10 +439,11 @@ Project findings
        apart.
      - high
      - Fixed. A 16-byte record that misses takes a free merge entry, as a
-       narrower record does, unless the watermark is ``MERGE_ENTRIES`` - 1 or
-       more, where an entry would spill as soon as it is taken. A whole-line
-       FP32 beat then leaves after 13 to 14 cycles. At those high watermarks
-       the record is still an array write and the limit is not met, which
-       the interface manual's ``WATERMARK`` row states.
-     - ``+test=latency`` (beats of four, three and two FP32 records at both
-       cycle parities)
+       narrower record does. The entry that the record at the head merges
+       into does not spill in that cycle, so the records of one beat complete
+       their line in one entry at every watermark, and an entry that a merge
+       completes is sent in the cycle of that merge. A line that one beat
+       completes leaves after at most 14 cycles at every ``WATERMARK`` value.
+     - ``+test=latency`` (beats of four, three and two FP32 records, and an
+       FP16 beat that completes a line begun earlier, at both cycle parities
+       and every ``WATERMARK`` value)

@@ -295,8 +295,7 @@ gives. Every byte written by a record is written, and no other.
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
-With ``fab_ready`` held at 1, ``WATERMARK.SPILL`` at 4 or less and no beat
-taken in the 100 cycles before, the first beat of a line is transferred at most
+With ``fab_ready`` held at 1 and no beat taken in the 100 cycles before, the first beat of a line is transferred at most
 14 cycles after the transfer of the export beat that completes the line. Lines
 that one beat completes in the same slice leave one after another, which is
 contention and outside this limit. FP16 records whose four lanes go to four
@@ -353,9 +352,7 @@ next cycle.
      - RW
      - 0x0000_0002
      - bits 3:0 ``SPILL``: a slice spills a merge entry when its free entries
-       fall to this number; at 5 or more every 16-byte record that misses is
-       written to the array, and a line of FP32 records can take longer than
-       the latency limit; bits 31:4 read 0
+       fall to this number; bits 31:4 read 0
 
 ``STATUS`` fields:
 

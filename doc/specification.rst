@@ -144,9 +144,7 @@ Inside the slice, a record that hits an open merge entry of the same line and
 epoch merges into it. A record that misses allocates a free merge entry, so
 the four records of a whole-line FP32 beat complete their line in one entry.
 A 16-byte record that misses goes through the tag pipeline straight to its
-granule macro instead when no entry is free, or when ``cfg_spill`` is
-``MERGE_ENTRIES`` - 1 or more, because an entry would then spill as soon as it
-is taken. Lines leave the slice as two beats on its eviction port when they
+granule macro instead when no entry is free. Lines leave the slice as two beats on its eviction port when they
 are full, when capacity forces them out, or when a fence closes their epoch.
 
 The egress queue admits the lines of the four slices into a 128-line store
@@ -422,7 +420,9 @@ eviction port, beat 0 with dwords 0 to 7 and beat 1 with dwords 8 to 15 and
 line in the cycle in which beat 1 leaves, and a slice can therefore send a line
 every two cycles.
 
-A complete merge entry leaves at once, oldest first. If it holds an array way,
+A complete merge entry leaves at once, oldest first. An entry that the record
+at the head completes is a candidate in the cycle of that merge, with the mask
+that the merge gives, since its data is read from the entry one cycle later. If it holds an array way,
 the granules that the array holds are read, the entry's dwords are merged over
 them, and the way is freed. An entry whose own dwords cover the line reads
 nothing and frees its way without a data command, so it leaves as fast as an
@@ -446,7 +446,11 @@ When the free entries fall to ``cfg_spill``, the oldest entry that is not
 complete spills into the array as a put. Outside a flush all entries belong to
 the current epoch, and this is therefore the oldest entry of the newest open
 epoch. An entry of the epoch being flushed never spills, and nothing spills
-while a fence token is at the head of the receive buffer.
+while a fence token is at the head of the receive buffer. That oldest entry
+does not spill in a cycle in which the record at the head merges into it, so
+the records of one line that arrive back to back complete it in the entry at
+every watermark; the head takes one record a cycle, so the spill waits only
+while they last.
 
 Two rules keep the merge entries consistent with the array. When a way is
 freed or evicted, each entry that holds that way clears its copy of the way
@@ -1264,7 +1268,7 @@ way of an FP16 line completed in a merge entry, for the plan and for the RTL.
      - 1
    * - eviction select
      - 1
-     - 1
+     - 0
    * - slice output register
      - 1
      - 1
@@ -1280,19 +1284,24 @@ way of an FP16 line completed in a merge entry, for the plan and for the RTL.
      - 1
    * - total
      - 12
-     - 10
+     - 9
 
 The top's share is therefore 6 cycles (ingress 1, pack 2, steering 1, receive
 buffer or pair register 1, output register 1). The slice's share, from its
-record pins to its first eviction beat, is 4 cycles for a line that needs no
-array read and 5 for one that reads granules from the array. A line that waits
+record pins to its first eviction beat, is 3 cycles for a line that a merge
+completes and that needs no array read, and 4 for one that reads granules from
+the array, because the merge that completes an entry also selects it for
+eviction. A line that a record completes at its entry's lookup takes one cycle
+more. A line that waits
 for the lookup of an entry behind a spilled one takes longer. A line that finds
 the fabric output busy goes through the store, which is contention and outside
 the limit.
 
-The latency run (``+test=latency``) on the RTL at commit ``d5cfddb``, with
-``MERGE_ENTRIES`` at 6 and the reset watermark, measured each kind of line on
-each of the four slices (local Verilator build of the testbench):
+The latency run (``+test=latency``) on the RTL at commit ``94e5a39``, with
+``MERGE_ENTRIES`` at 6, measured each kind of line on each of the four slices
+(local Verilator build of the testbench). The first rows are at the reset
+watermark. The last four kinds run at every ``WATERMARK`` value from 0 to 15
+and at both cycle parities.
 
 .. list-table::
    :header-rows: 1
@@ -1300,36 +1309,37 @@ each of the four slices (local Verilator build of the testbench):
    * - line
      - cycles
    * - FP16, completed in a merge entry
-     - 10 to 11
-   * - FP32, completed in the array
-     - 11 to 12
-   * - UNORM8, completed in a merge entry
-     - 10 to 11
-   * - FP32 granule, then FP16 records
-     - 10 to 11
-   * - spilled, then completed
-     - 13
-   * - first line after a fence
-     - 10 to 11
-   * - FP32 beat of four records, a whole line
-     - 13 to 14
-   * - FP32 beat of three records that completes a line
+     - 9 to 10
+   * - FP32, first granules spilled at watermark 15, completed from the array
      - 12 to 13
-   * - FP32 beat of two records that completes a line
-     - 11 to 12
-   * - FP32 beat of four records over a line with an array way
+   * - UNORM8, completed in a merge entry
+     - 9 to 10
+   * - FP32 granule, then FP16 records
+     - 9 to 10
+   * - spilled, then completed
      - 13 to 14
+   * - first line after a fence
+     - 9
+   * - FP32 beat of four records over a line with an array way
+     - 12 to 13
+   * - FP32 beat of four records, a whole line
+     - 12 to 13
+   * - FP32 beat of three records that completes a line
+     - 11 to 13
+   * - FP32 beat of two records that completes a line
+     - 10 to 13
+   * - FP16 beat of four records that completes a line whose first half came
+       in an earlier beat
+     - 12 to 14
    * - worst (``FIGURE line_latency_cycles``)
      - 14, against the limit of 14
 
-The FP32 beats meet the limit because their records complete the line in a
-merge entry, and an entry whose own dwords cover the line leaves without an
-array read. At a watermark of ``MERGE_ENTRIES`` - 1 or more each 16-byte
-record is an array write, and the merge unit holds the record at the head
-until its compare returns, so the four records of a beat issue three cycles
-apart and the line leaves 20 to 21 cycles after the beat. A probe build of the
-testbench measured this at watermarks ``MERGE_ENTRIES`` - 1 and 15 on the RTL
-of commit ``2275256``, with ``MERGE_ENTRIES`` at 4, 6 and 12.
+The FP32 beats meet the limit at every watermark because their records
+complete the line in one merge entry, which does not spill while the records
+arrive, and an entry whose own dwords cover the line leaves without an array
+read. At a watermark of ``MERGE_ENTRIES`` - 1 or more the first half of the
+FP16 line spills into the array, and its second half is read from there. The send
+in the cycle of the completing merge keeps that line within the limit.
 
 Throughput
 ~~~~~~~~~~
@@ -1483,7 +1493,9 @@ port. It holds the following runs, which take at most 40 s together.
      - single lines with no contention: FP16 in an entry, FP32 in the array,
        FP32 then FP16, spill then complete, a line after a fence, FP32 beats
        of four, three and two records that complete a line, and of four over
-       a line with an array way, at both cycle parities
+       a line with an array way, at both cycle parities; the FP32 beats and
+       an FP16 beat that completes a line begun in an earlier beat at every
+       ``WATERMARK`` value
      - ``FIGURE line_latency_cycles``, the largest, at most 14
    * - ``+test=reset``
      - each reset alone in mid-traffic and both together, at the minimum

@@ -323,3 +323,86 @@ slice (no put at all, so the guard of commit ``b98c1ec`` has no compare-stage
 put to wait on), and in ``+test=capacity`` the hidden-way case and the second
 review's case 3 at watermark 0.
 
+Latency at high watermarks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mend of commit ``2275256`` held the limit only below a watermark of
+``MERGE_ENTRIES`` - 1. From there on every entry spilled as soon as its lookup
+returned, so the records of one beat reached the array one at a time. A
+16-byte record was an array write held at the head for three cycles, and a
+narrower record that met its line's entry while it spilled waited for the
+spill and then allocated a new entry. A whole-line FP32 beat took 20 to 21
+cycles and an FP16 beat that completes a line 17 to 18, at every watermark
+from 5 to 15.
+
+Commit ``94e5a39`` makes three changes in ``vwc_merge.sv``:
+
+- The oldest spillable entry does not spill in a cycle in which the record at
+  the head merges into it. Such an entry is mergeable, so the head pops in
+  that cycle and the spill waits only while one line's records arrive back to
+  back.
+- A 16-byte record that misses takes a free entry at every watermark, and is
+  an array write only when no entry is free.
+- An entry that the head's record completes is sent in the cycle of that
+  merge, with the mask that the merge gives. With the first two changes alone
+  the FP16 beat still took 14 to 15 cycles at watermarks of 5 and more,
+  because the first half of its line had spilled and the send read the array.
+
+The tag-pipeline protocol model has the same spill rule (``make model``:
+14,755,536 states, no error; every fault of ``make model-faults`` is still
+reported).
+
+``+test=latency`` now runs the FP32 beats of four, three and two records and an
+FP16 beat of four records that completes a line whose first half came 40
+cycles earlier, at every ``WATERMARK`` value, both parities and on each slice
+(512 lines). Local Verilator builds, ``MERGE_ENTRIES`` 6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat, watermarks 5 to 15
+     - before (``659fddb``)
+     - spill rule and wide entries only
+     - after (``94e5a39``)
+   * - four FP32 records, a whole line
+     - 20 to 21
+     - 13 to 14
+     - 12 to 13
+   * - three FP32 records that complete a line
+     - 17 to 18
+     - 13 to 14
+     - 12 to 13
+   * - two FP32 records that complete a line
+     - 14 to 15
+     - 12 to 13
+     - 12 to 13
+   * - FP16 beat that completes a line begun earlier
+     - 17 to 18
+     - 14 to 15
+     - 13 to 14
+   * - ``FIGURE line_latency_cycles``
+     - failed, 41 lines over 14
+     - failed, 17 lines at 15
+     - 14
+
+The first two runs stopped at the run's old cycle limit of 60,000, after 52
+and 54 lines at these watermarks. The run on ``94e5a39`` measured 88.
+
+On ``94e5a39`` the twelve runs pass at ``MERGE_ENTRIES`` 6, and also in probe
+builds at 4 and 12 (worst line 14 in both). The latency run now takes 87,883
+cycles, and its cycle limit is 120,000.
+
+Weaknesses:
+
+- The early send adds the head's line compare to the send decision. The
+  slice's placement of this RTL (scratch build, 4 threads) reads +6.2 ps on
+  ``u_in.empty`` to ``u_data.addr_q[1]``, where the RTL before read +31.4 ps on
+  a macro-read path.
+- With 16-byte records taking entries at watermark 15 as well, the sequences
+  that set watermark 15 so that their records are array writes (victim
+  orders, way tags, write-back bypass, the O2 latency case) now reach the
+  array through spills. An array write of a 16-byte record is reached only
+  with every entry in use. No count of the array writes that each sequence
+  reaches was made for this commit.
+- The whole-line beat with twelve other lines of its slice open, which the
+  report of this defect also measured, has no sequence in the latency run.

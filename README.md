@@ -49,9 +49,6 @@ Open against the RTL at this commit:
   the top's for func and for shift) are written by the committed flow but
   have not been written on a layout.
 - The gate-level runs have not been run on netlists of this RTL.
-- At a watermark of `MERGE_ENTRIES` - 1 or more a whole-line FP32 beat
-  leaves 20 to 21 cycles after the beat, as before the mend; the interface
-  manual states the latency limit for a watermark of 4 or less.
 - `make signoff` has not passed from an empty build folder (`signoff/pending`,
   make_rebuild).
 
@@ -86,7 +83,7 @@ at SS (0.63 V, 100 C).
 | slew | at most 0.32 ns | slice 0 pins over (worst 0.2881 ns); top run 20 0 pins over (worst 0.2835 ns); top run 19 0 pins over (worst 0.2818 ns) | `runs/signoff_runs.rst`, slice run 4, top runs 7 and 6 |
 | FP16 records per 1,000 cycles | at least 4000 | 4000.0, and every beat taken in `+test=line_rate` at every phase | testbench `+test=virus` and `+test=line_rate`, `signoff --only bench` on commit `dc43548` |
 | lines per 1,000 cycles | at least 500 | 500.1 | testbench `+test=virus`, `signoff --only bench` on commit `dc43548` |
-| line latency | at most 14 cycles | 14 (FP32 beats of four records 13 to 14, three 12 to 13, two 11 to 12; 10 to 13 for the other cases), at a watermark of 4 or less | testbench `+test=latency` on the RTL of commit `d5cfddb`, local Verilator build; `FIGURE line_latency_cycles` 14 in `signoff --only bench`, CI on `d5cfddb` |
+| line latency | at most 14 cycles | 14 at every `WATERMARK` value (FP32 beats of four records 12 to 13, three 11 to 13, two 10 to 13; an FP16 beat that completes a line begun earlier 12 to 14; 9 to 14 for the other cases) | testbench `+test=latency` on the RTL of commit `94e5a39`, local Verilator build |
 | testbench | every run passes | 11 of 11 at both levels, from zero, all ones and random starts; top bench 15 of 15 on the APB change | `make check`, function steps, CI on commit `c568666`; random starts on commit `1ff56e2` (review table, P11); `signoff --only design,bench,coverage` on commit `072ca10` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `make check`, coverage steps, CI on commit `29c809d`; sign-off runs slice 4 and top 1 (commit `9744e48`) |
 | mutants | 26 of 30, 14 of 20 in control | top pass (two survivors), slice 28 and 16 (pass) | `signoff --only mutants` on commit `072ca10`; sign-off run slice 4 (commit `9744e48`) |
