@@ -665,3 +665,12 @@ it, and the DRC count is the detailed router's. Area is the design area that
      - 0
      - 0 after the detailed route
      - not read
+   * - slice release run of commit 94e5a39, make from an empty build (:doc:`slice_route`)
+     - ``vwc_slice``
+     - detailed route, not ended
+     - +0.20 ps (func, SS, global-route estimate)
+     - 0
+     - -16.28 ps (global-route estimate)
+     - 0
+     - not yet
+     - not read

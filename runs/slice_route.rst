@@ -349,3 +349,38 @@ detailed route and first ECO extraction show the same gap as earlier release
 runs between the global-route estimate and the routed extraction (+0.26 ps
 against -51.88 ps).
 
+
+Release run of commit 94e5a39
+-----------------------------
+
+On 2026-12-30 a clone of commit ``94e5a39`` (the RTL of the five mends) with an
+empty build folder ran ``make route-slice THREADS=8``, to be followed by ``make
+signoff-slice THREADS=8 SIGNOFF_THREADS=10``. An earlier start on the working
+tree with only the spill rule and the wide entries was stopped in detailed
+route, because the RTL changed again (global route setup -11.51 ps and hold
+-6.68 ps after repair).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - synthesis
+     - 31,400 cells, 11,500 um2
+   * - placement
+     - setup +6.2 ps, ``u_in.empty`` to ``u_data.addr_q[1]`` (the early send
+       of ``94e5a39``)
+   * - clock tree
+     - setup +3.58 ps, hold +9.02 ps; 210 setup buffers and 2,830 hold
+       buffers; slice clock latency 420.1 ps
+   * - global route
+     - no overflow (32.08% of the resources), 439,982 um; before repair setup
+       -101.80 ps and hold -36.73 ps, after repair setup +0.20 ps
+       (``u_merge.lookup_done[4]`` to ``u_tag.t1_set_below[40]``) and hold
+       -16.28 ps on the routed estimate, 100 buffers and 5 hold buffers
+   * - detailed route
+     - started at 00:45 and still running when these records were written
+
+No figure of the detailed route, the ECO rounds or the sign-off exists yet.
+Earlier release runs lost 50 ps of setup between the global-route estimate
+and the routed extraction, which the ECO rounds must recover.

@@ -24,7 +24,7 @@ ports red, the top's registers by unit.
 ## Status
 
 The design is not signed off, and no layout holds the RTL at this commit.
-The RTL has changed since its freeze (below) to mend four defects, and the
+The RTL has changed since its freeze (below) to mend five defects, and the
 next layout of both levels, with the ECO rounds it needs and a whole sign-off
 run of each, is still to be made. Until then the last recorded runs stand:
 the slice's SIGNOFF PASS (slice sign-off run 7) and the top's SIGNOFF OPEN on
@@ -35,11 +35,11 @@ holds the RTL at this commit.
 Open against the RTL at this commit:
 
 - The slice of this RTL is being built by make from an empty build folder
-  (`runs/slice_route.rst`, release runs). The release run of commit
-  `2275256`, one RTL change earlier, reached detailed route with 0 violations
-  (global route setup +0.26 ps, hold -5.70 ps on the routed estimate) and
-  ended in its first ECO round when the session stopped.
-- The top has not been laid out on the RTL of the four mends. Its fabric
+  (`runs/slice_route.rst`, release run of commit `94e5a39`). It reached
+  detailed route with global-route setup +0.20 ps and hold -16.28 ps on the
+  routed estimate; the detailed route, the ECO rounds and the slice's
+  sign-off have no figure yet.
+- The top has not been laid out on the RTL of the five mends. Its fabric
   output clock gate of commit `8fb5bcb` has been laid out only to detailed
   route (top run 28, `runs/top_route.rst`); its global route missed by
   76.0 ps through the one gate between `fab_ready` and the clock gate's
@@ -49,6 +49,11 @@ Open against the RTL at this commit:
   the top's for func and for shift) are written by the committed flow but
   have not been written on a layout.
 - The gate-level runs have not been run on netlists of this RTL.
+- `signoff --only bench,coverage,mutants` has not been run to its end on this
+  RTL here; the twelve testbench runs pass in local Verilator builds at
+  `MERGE_ENTRIES` 4, 6 and 12. The sequences that set watermark 15 so that
+  their 16-byte records are array writes now reach the array through spills
+  (`runs/rtl_defects.rst`, latency at high watermarks).
 - `make signoff` has not passed from an empty build folder (`signoff/pending`,
   make_rebuild).
 
@@ -69,6 +74,7 @@ needs a failing test or report as its reason. Changes since:
 | `b98c1ec` | the fence token no longer waits for the compare stage | the lone-slice sequence of `+test=fence_storm` hung with `evict_ready` one cycle in three |
 | `2275256` | a 16-byte record that misses takes a free merge entry, unless `cfg_spill` is `MERGE_ENTRIES` - 1 or more | the whole-line FP32 beats of `+test=latency` left 20 to 21 cycles after the beat, against 14 |
 | `d5cfddb` | an entry full by its own mask frees its way without an array read | the latency run's FP32 beat over a line with an array way left 15 cycles after the beat |
+| `94e5a39` | the entry that the head's record merges does not spill, a 16-byte record that misses takes a free entry at every watermark, and an entry that a merge completes is sent in that cycle | at watermarks of `MERGE_ENTRIES` - 1 and more the latency run's FP32 beats left up to 21 cycles and its FP16 beat that completes a line up to 18 |
 
 Figures come from the runs and commits named in the source column. Timing is
 at SS (0.63 V, 100 C).
