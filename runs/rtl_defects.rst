@@ -348,6 +348,16 @@ Commit ``94e5a39`` makes three changes in ``vwc_merge.sv``:
   the FP16 beat still took 14 to 15 cycles at watermarks of 5 and more,
   because the first half of its line had spilled and the send read the array.
 
+The early send was checked by reading for the hazards of a send in the cycle
+of a merge. The entry's data and mask are written at the end of that cycle
+and read through the registered select one cycle later, as for every send. A
+send waits while a data operation issues or holds the compare stage, so no
+put can release or evict the entry's way in that cycle. The array read uses
+the mask that the merge gives (an entry whose own dwords then cover the line
+reads nothing). An entry whose lookup returns in the same cycle is not yet a
+candidate, and a flush sends member entries as before. The spill rule keeps
+the completing entry from being granted a spill in that cycle.
+
 The tag-pipeline protocol model has the same spill rule (``make model``:
 14,755,536 states, no error; every fault of ``make model-faults`` is still
 reported).
