@@ -295,12 +295,12 @@ gives. Every byte written by a record is written, and no other.
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
-With ``fab_ready`` held at 1 and no beat taken in the 100 cycles before, the first beat of a line is transferred at most
-14 cycles after the transfer of the export beat that completes the line. Lines
-that one beat completes in the same slice leave one after another, which is
-contention and outside this limit. FP16 records whose four lanes go to four
-different slices are taken at four a cycle, and lines leave at one every two
-cycles.
+With ``fab_ready`` held at 1 and no beat taken in the 100 cycles before, the
+first beat of a line is transferred at most 14 cycles after the transfer of the
+export beat that completes the line. Lines that one beat completes in the same
+slice leave one after another, which is contention and outside this limit. FP16
+records whose four lanes go to four different slices are taken at four a cycle,
+and lines leave at one every two cycles.
 
 APB port and registers
 ----------------------

@@ -141,11 +141,12 @@ one line therefore reach their slice in lane order. Each queue sends at most
 one record a cycle across its slice port.
 
 Inside the slice, a record that hits an open merge entry of the same line and
-epoch merges into it. A record that misses allocates a free merge entry, so
-the four records of a whole-line FP32 beat complete their line in one entry.
-A 16-byte record that misses goes through the tag pipeline straight to its
-granule macro instead when no entry is free. Lines leave the slice as two beats on its eviction port when they
-are full, when capacity forces them out, or when a fence closes their epoch.
+epoch merges into it. A record that misses allocates a free merge entry, so the
+four records of a whole-line FP32 beat complete their line in one entry. A
+16-byte record that misses goes through the tag pipeline straight to its
+granule macro instead when no entry is free. Lines leave the slice as two beats
+on its eviction port when they are full, when capacity forces them out, or when
+a fence closes their epoch.
 
 The egress queue admits the lines of the four slices into a 128-line store
 and sends them to the fabric oldest epoch first, as two beats each. Within an
@@ -422,17 +423,18 @@ every two cycles.
 
 A complete merge entry leaves at once, oldest first. An entry that the record
 at the head completes is a candidate in the cycle of that merge, with the mask
-that the merge gives, since its data is read from the entry one cycle later. If it holds an array way,
-the granules that the array holds are read, the entry's dwords are merged over
-them, and the way is freed. An entry whose own dwords cover the line reads
-nothing and frees its way without a data command, so it leaves as fast as an
-entry without a way. A line that a put completes in the array is read
-out the same way, and so is a victim or a line found by the walk. A send that
-needs the array waits while a late write is still to come, and every send
-waits while a data operation issues or holds the compare stage. The send
-decides on the entry's set, way and granules, which free the way and read the
-array. In the next cycle the line register takes the entry's data, masks and
-address from a registered select, and beat 0 leaves straight from the entry.
+that the merge gives, since its data is read from the entry one cycle later. If
+it holds an array way, the granules that the array holds are read, the entry's
+dwords are merged over them, and the way is freed. An entry whose own dwords
+cover the line reads nothing and frees its way without a data command, so it
+leaves as fast as an entry without a way. A line that a put completes in the
+array is read out the same way, and so is a victim or a line found by the walk.
+A send that needs the array waits while a late write is still to come, and
+every send waits while a data operation issues or holds the compare stage. The
+send decides on the entry's set, way and granules, which free the way and read
+the array. In the next cycle the line register takes the entry's data, masks
+and address from a registered select, and beat 0 leaves straight from the
+entry.
 
 A victim or walk line, which is read whole from the array, first waits in a
 pending register with its address, mask and epoch while the macro outputs hold
@@ -1292,10 +1294,9 @@ record pins to its first eviction beat, is 3 cycles for a line that a merge
 completes and that needs no array read, and 4 for one that reads granules from
 the array, because the merge that completes an entry also selects it for
 eviction. A line that a record completes at its entry's lookup takes one cycle
-more. A line that waits
-for the lookup of an entry behind a spilled one takes longer. A line that finds
-the fabric output busy goes through the store, which is contention and outside
-the limit.
+more. A line that waits for the lookup of an entry behind a spilled one takes
+longer. A line that finds the fabric output busy goes through the store, which
+is contention and outside the limit.
 
 The latency run (``+test=latency``) on the RTL at commit ``94e5a39``, with
 ``MERGE_ENTRIES`` at 6, measured each kind of line on each of the four slices
@@ -1334,12 +1335,12 @@ and at both cycle parities.
    * - worst (``FIGURE line_latency_cycles``)
      - 14, against the limit of 14
 
-The FP32 beats meet the limit at every watermark because their records
-complete the line in one merge entry, which does not spill while the records
-arrive, and an entry whose own dwords cover the line leaves without an array
-read. At a watermark of ``MERGE_ENTRIES`` - 1 or more the first half of the
-FP16 line spills into the array, and its second half is read from there. The send
-in the cycle of the completing merge keeps that line within the limit.
+The FP32 beats meet the limit at every watermark because their records complete
+the line in one merge entry, which does not spill while the records arrive, and
+an entry whose own dwords cover the line leaves without an array read. At a
+watermark of ``MERGE_ENTRIES`` - 1 or more the first half of the FP16 line
+spills into the array, and its second half is read from there. The send in the
+cycle of the completing merge keeps that line within the limit.
 
 Throughput
 ~~~~~~~~~~
