@@ -416,3 +416,9 @@ Weaknesses:
   reaches was made for this commit.
 - The whole-line beat with twelve other lines of its slice open, which the
   report of this defect also measured, has no sequence in the latency run.
+- ``signoff run --only bench,coverage,mutants`` on ``94e5a39`` passed at both
+  levels. Coverage no longer reaches ``if (clear_hit[i])`` in ``vwc_merge.sv``
+  at either level. The slice's survivors include two on the changed lines:
+  survivor 2 reads another entry's mask in ``own_full``, and survivor 94
+  inverts ``!hit`` in ``gwrite_req``. No better test was written for them in
+  this change.
