@@ -92,7 +92,7 @@ at SS (0.63 V, 100 C).
 | line latency | at most 14 cycles | 14 at every `WATERMARK` value (FP32 beats of four records 12 to 13, three 11 to 13, two 10 to 13; an FP16 beat that completes a line begun earlier 12 to 14; 9 to 14 for the other cases) | testbench `+test=latency` on the RTL of commit `94e5a39`, local Verilator build |
 | testbench | every run passes | 12 of 12 at both levels on commit `94e5a39` (`FIGURE line_latency_cycles` 14), and in local builds at `MERGE_ENTRIES` 4 and 12; from zero, all ones and random starts on `1ff56e2` | `signoff --only bench,coverage,mutants` on `94e5a39` (local, both levels); review table, P11 |
 | coverage | 90% of lines and branches | pass at both levels on `94e5a39`; one branch not reached at either level (`if (clear_hit[i])` in `vwc_merge.sv`, line 483) | `signoff --only coverage` on `94e5a39` (local, both levels) |
-| mutants | 26 of 30, 14 of 20 in control | slice 26 caught of 32 drawn and 15 of 20 in control (pass; survivors 2, 13, 18, 23, 90, 94, 95, 98, 104), top 28 of 32 and 17 of 20 (pass; survivors 23, 24, 92, 93, 95); none of them has a better test yet | `signoff --only mutants` on `94e5a39` (local, both levels) |
+| mutants | 26 of 30, 14 of 20 in control | slice 26 caught of 32 drawn (2 equivalent) and 15 of 20 in control (pass; survivors 2, 13, 18, 23, 90, 94, 95, 98, 104), top 28 of 31 (1 equivalent) and 17 of 21 in control (1 equivalent; pass; survivors 23, 24, 92, 93, 95); none of them has a better test yet | `signoff --only mutants` on `94e5a39` (local, both levels) |
 | SLVT share | at most 35% | slice 0.81%, top 5.96%, block 2.43% | `make check-slvt` of commit `65f8986` on slice run 5's and top run 20's layouts |
 | slice outline | 54% utilization, aspect 1.5 to 2 | 191.7 x 120.69 um, 54.0% at the floorplan, 57.48% routed, aspect 1.59 | `make check-floorplan` of commit `85e2fbf` on slice run 4's layout |
 | top outline | channels at most 12 um | 510.4 x 298.6 um, channels 11.772 um, 72.32% utilization | `make check-floorplan` of commit `65f8986` on top run 20's layout |
