@@ -632,17 +632,21 @@ begin
   return op;
 end;
 
+-- entry i takes records of line a in epoch e
+function open_for(i : entry_t; a : address_t; e : epoch_t) : boolean;
+begin
+  return entry[i].valid & !entry[i].spilling & !entry[i].complete & entry[i].address = a & entry[i].epoch = e;
+end;
+
 function open_entry_exists(a : address_t; e : epoch_t) : boolean;
 begin
-  return exists i : entry_t do
-    entry[i].valid & !entry[i].spilling & !entry[i].complete & entry[i].address = a & entry[i].epoch = e
-  endexists;
+  return exists i : entry_t do open_for(i, a, e) endexists;
 end;
 
 function open_entry(a : address_t; e : epoch_t) : entry_t;
 begin
   for i : entry_t do
-    if entry[i].valid & !entry[i].spilling & !entry[i].complete & entry[i].address = a & entry[i].epoch = e then
+    if open_for(i, a, e) then
       return i;
     end;
   end;
@@ -695,9 +699,7 @@ end;
 -- the input stage's record merges into entry i in this cycle
 function merges_input(i : entry_t) : boolean;
 begin
-  return input.valid & input.kind = record_item & !replay.valid &
-         entry[i].valid & !entry[i].spilling & !entry[i].complete &
-         entry[i].address = input.address & entry[i].epoch = input.epoch;
+  return input.valid & input.kind = record_item & !replay.valid & open_for(i, input.address, input.epoch);
 end;
 
 function sendable(i : entry_t) : boolean;
