@@ -667,10 +667,10 @@ it, and the DRC count is the detailed router's. Area is the design area that
      - not read
    * - slice release run of commit 94e5a39, make from an empty build (:doc:`slice_route`)
      - ``vwc_slice``
-     - detailed route, not ended
-     - +0.20 ps (func, SS, global-route estimate)
+     - detailed route; ECO round 1 not ended
+     - +0.20 ps (func, SS, global-route estimate); -34.33 ps on the routed extraction
      - 0
-     - -16.28 ps (global-route estimate)
+     - -16.28 ps (global-route estimate); -18.96 ps on the routed extraction
      - 0
-     - not yet
+     - 0 after the detailed route
      - not read

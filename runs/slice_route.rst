@@ -379,8 +379,15 @@ route, because the RTL changed again (global route setup -11.51 ps and hold
        (``u_merge.lookup_done[4]`` to ``u_tag.t1_set_below[40]``) and hold
        -16.28 ps on the routed estimate, 100 buffers and 5 hold buffers
    * - detailed route
-     - started at 00:45 and still running when these records were written
+     - 0 violations, 371,773 um, 437,987 vias, 2 h 3 min, peak 17.2 GB; no
+       antenna violation
+   * - ECO round 1, before its edits
+     - setup -34.33 ps (TNS -375.51 ps) and hold -18.96 ps (TNS -352.60 ps)
+       on the extraction of the detailed route; 290 hold buffers and 14
+       buffers for slew placed
 
-No figure of the detailed route, the ECO rounds or the sign-off exists yet.
-Earlier release runs lost 50 ps of setup between the global-route estimate
-and the routed extraction, which the ECO rounds must recover.
+The picture of the detailed route is ``vwc_slice_94e5a39_route.png``. The
+round was routing its changed nets when these records were written, and the
+stop of the session ends it, so no figure of the ECO rounds' result or of the
+sign-off exists yet. As in the earlier release runs, setup is about 35 ps
+worse on the routed extraction than on the global-route estimate.

@@ -35,10 +35,10 @@ holds the RTL at this commit.
 Open against the RTL at this commit:
 
 - The slice of this RTL is being built by make from an empty build folder
-  (`runs/slice_route.rst`, release run of commit `94e5a39`). It reached
-  detailed route with global-route setup +0.20 ps and hold -16.28 ps on the
-  routed estimate; the detailed route, the ECO rounds and the slice's
-  sign-off have no figure yet.
+  (`runs/slice_route.rst`, release run of commit `94e5a39`). Its detailed
+  route has 0 violations; on its extraction, before the first ECO round's
+  edits, setup is -34.33 ps and hold -18.96 ps (global route: +0.20 ps and
+  -16.28 ps). The ECO rounds and the slice's sign-off have no result yet.
 - The top has not been laid out on the RTL of the five mends. Its fabric
   output clock gate of commit `8fb5bcb` has been laid out only to detailed
   route (top run 28, `runs/top_route.rst`); its global route missed by
