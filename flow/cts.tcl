@@ -435,7 +435,11 @@ write_db [file rootname $::env(OUTPUT)]_tree.odb
 
 # setup and hold repair at both corners
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100 -max_utilization 75
+set setup_moves {}
+if {[info exists ::env(PORT_CLOCK_GATE)]} {
+  set setup_moves -skip_gate_cloning
+}
+repair_timing -setup -repair_tns 100 -max_utilization 75 {*}$setup_moves
 # The slice's scan inputs take about 9,500 hold buffers, 30% of its cells, so the cap is 40%.
 repair_timing -hold -hold_margin 15 -max_buffer_percent 40 -max_utilization 75
 repair_design

@@ -40,9 +40,6 @@ if {[info exists ::env(PORT_CLOCK_GATE)]} {
   set step [expr {3 * $dbu}]
   set x [expr {min($pin_x, [$core xMax]) - $step}]
   set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - $step)}]
-  # the clock gate is never cloned or resized: the detailed placement's setup repair cloned
-  # it to split its registers, and the copy stood far from the pin (-143.6 ps after the tree)
-  $clock_gate setDoNotTouch 1
   foreach inst [list $port_buffer $enable_gate $clock_gate] {
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM

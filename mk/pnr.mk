@@ -138,11 +138,11 @@ $(PNR_TOP)/3_1_gpl.odb: $(PNR_TOP)/3_1_gpl.hash
 	  SDC=$(TOP_SDC) TOP_LAYER=$(TOP_TOP_LAYER) PLACE_DENSITY=$(TOP_DENSITY) $(TOP_PORT_CLOCK_GATE))
 
 $(PNR_TOP)/3_2_dpl.hash: $(PNR_TOP)/3_1_gpl.odb pnr-inputs
-	$(call pnr_stamp,$< $(SLICE_LEF) $(PNR_SLICE)/vwc_slice_ss.lib $(TOP_SDC) flow/place_detail.tcl $(PNR_SETUP),$(PNR_VT) $(TOP_TOP_LAYER))
+	$(call pnr_stamp,$< $(SLICE_LEF) $(PNR_SLICE)/vwc_slice_ss.lib $(TOP_SDC) flow/place_detail.tcl $(PNR_SETUP),$(PNR_VT) $(TOP_TOP_LAYER) $(TOP_PORT_CLOCK_GATE))
 
 $(PNR_TOP)/3_2_dpl.odb: $(PNR_TOP)/3_2_dpl.hash
 	$(call pnr_run,flow/place_detail.tcl,3_2_dpl,INPUT=$(PNR_TOP)/3_1_gpl.odb OUTPUT=$@ $(TOP_BLOCK) \
-	  SDC=$(TOP_SDC) TOP_LAYER=$(TOP_TOP_LAYER) PATHS=$(PNR_TOP)/reports/3_2_dpl_paths.txt)
+	  SDC=$(TOP_SDC) TOP_LAYER=$(TOP_TOP_LAYER) PATHS=$(PNR_TOP)/reports/3_2_dpl_paths.txt $(TOP_PORT_CLOCK_GATE))
 
 # early drop at the virus power, before placement
 ir-early-slice: $(PNR_SLICE)/reports/ir_early
@@ -230,7 +230,7 @@ LEVEL_VIEWS_vwc := $(SLICE_LEF) $(PNR_SLICE)/vwc_slice_ss.lib $(PNR_SLICE)/vwc_s
 # 70 um west of that gate, and at global route the path missed by 76.0 ps, 97.7 ps of it
 # in that gate driving 23.3 fF of wire.
 LEVEL_TUNING_vwc := HOLD_ROUTED_MARGIN_PS=8 MACRO_CLOCK_LEAD_PS=30 CLOCK_SPLIT_X_UM=230 \
-  GRT_SETUP_SIZING_ONLY=1
+  GRT_SETUP_SIZING_ONLY=1 $(TOP_PORT_CLOCK_GATE)
 LEVEL_ECO_vwc := ECO_CLOCK_DELAY=u_egress.u_out_gate.u_icg/CLK:2:BUFx12_ASAP7_75t_L ECO_ROUTE_ALL=1 \
   ECO_PULL_GATES=1
 LEVEL_ENV_vwc = $(TOP_BLOCK) SLICE_CHAINS=$(PNR_SLICE)/reports/chains.tsv \
