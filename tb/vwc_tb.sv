@@ -100,6 +100,7 @@ module vwc_tb;
   // a merge slice on its own ports, idle outside its runs and reset before each
   logic         lone_rst_n;
   bit           lone_reset = 1;
+  logic [3:0]   lone_spill = 4'd2;
   logic         lone_rec_valid;
   logic         lone_rec_ready;
   logic [37:0]  lone_rec_addr;
@@ -120,7 +121,7 @@ module vwc_tb;
   vwc_slice u_lone_slice (
     .clk         (clk),
     .rst_n       (lone_rst_n),
-    .cfg_spill   (4'd2),
+    .cfg_spill   (lone_spill),
     .rec_valid   (lone_rec_valid),
     .rec_ready   (lone_rec_ready),
     .rec_addr    (lone_rec_addr),
@@ -2298,6 +2299,36 @@ module vwc_tb;
     wait_loaded();
   endtask
 
+  // a merge entry's copy of a way that a victim choice takes
+  // The copied line is the first of four in an empty set, so its way 0 has the lowest rank whatever the
+  // ranks held before. An older entry of the set spills at the watermark and evicts it, and the entry
+  // then holds only its own dword.
+  task automatic copy_evicted();
+    int          set;
+    logic [25:0] copied;
+    logic [25:0] spilled;
+    set = 22;
+    copied = 26'h2_d000;
+    spilled = 26'h2_d010;
+    apb_write(WATERMARK_OFFSET, 32'hf);
+    wait_loaded();
+    for (int line = 0; line < 4; line++) begin
+      slice_beat(FP32_ENTRY, set, copied + 26'(line), 0);
+      settle(30);
+    end
+    apb_write(WATERMARK_OFFSET, 32'h2);
+    wait_loaded();
+    watch_lines(set, copied);
+    slice_beat(UNORM8_ENTRY, set, spilled, 1);
+    slice_beat(UNORM8_ENTRY, set, copied, 5);
+    settle(20);
+    slice_beat(UNORM8_ENTRY, 23, spilled, 2);
+    slice_beat(UNORM8_ENTRY, 52, spilled, 2);
+    settle();
+    expect_copies("copied way evicted", set, copied, 1);
+    drain();
+  endtask
+
   // a full egress store, then two full lines in every slice, so that each slice holds one in its line register
   task automatic hold_all(logic [25:0] high);
     fab_ready_mode = 0;
@@ -2386,6 +2417,8 @@ module vwc_tb;
     complete_entries();
     watermark_sweep();
     merge_behind_walk();
+    copy_evicted();
+    lone_copy_evicted();
 
     fab_ready_mode = 2;
     fab_ready_percent = 75;
@@ -2887,6 +2920,31 @@ module vwc_tb;
   int lone_quiet;
   int lone_tail;
 
+  // scripted records, sent at the lone slice's permissions, and every transfer out of it
+  typedef struct packed {
+    logic [37:0]  address;
+    logic [1:0]   size;
+    logic [3:0]   epoch;
+    logic         fence;
+    logic [127:0] data;
+  } lone_record_t;
+
+  typedef struct packed {
+    int           at;
+    logic [33:0]  address;
+    logic [255:0] data;
+    logic [15:0]  mask;
+    logic [3:0]   epoch;
+    logic         last;
+    logic         fence;
+  } lone_beat_t;
+
+  bit           lone_scripted;
+  bit           lone_evict_open;
+  lone_record_t lone_script [$];
+  int           lone_taken [$];
+  lone_beat_t   lone_beats [$];
+
   function automatic logic [33:0] lone_line(int epoch);
     return line_at(0, 9 + epoch, epoch);
   endfunction
@@ -2994,6 +3052,30 @@ module vwc_tb;
         lone_rec_valid <= 0;
       lone_rec_permit = lone_cycle > 0 && lone_rec_ready;
       lone_rst_n <= 1;
+    end else if (lone_scripted) begin
+      lone_cycle++;
+      if (lone_cycle > 0 && lone_evict_valid) begin
+        if (lone_cycle < 3 || !lone_granted[(lone_cycle - 3) % 4])
+          error("lone slice: evict_valid without evict_ready two cycles before");
+        lone_beats.push_back('{lone_cycle - 1, lone_evict_addr, lone_evict_data, lone_evict_mask, lone_evict_epoch,
+                               lone_evict_last, lone_evict_fence});
+      end
+      lone_granted[lone_cycle % 4] = lone_evict_open;
+      lone_evict_ready <= lone_evict_open;
+      if (lone_rec_permit && lone_script.size() > 0) begin
+        lone_record_t record;
+        record = lone_script.pop_front();
+        lone_rec_valid <= 1;
+        lone_rec_addr <= record.address;
+        lone_rec_size <= record.size;
+        lone_rec_epoch <= record.epoch;
+        lone_rec_fence <= record.fence;
+        lone_rec_data <= record.data;
+        lone_taken.push_back(lone_cycle);
+      end else
+        lone_rec_valid <= 0;
+      lone_rec_permit = lone_cycle > 0 && lone_rec_ready;
+      lone_rst_n <= 1;
     end else begin
       lone_active = 0;
       lone_rst_n <= !lone_reset;
@@ -3018,6 +3100,192 @@ module vwc_tb;
         lone_start = 0;
       end
     wait_cycles(10);
+  endtask
+
+  // the lone slice from a reset, with its eviction port open and records sent at its permissions
+  task automatic lone_begin(logic [3:0] spill);
+    lone_scripted = 0;
+    lone_reset = 1;
+    lone_spill = spill;
+    lone_evict_open = 1;
+    wait_cycles(10);
+    lone_script.delete();
+    lone_taken.delete();
+    lone_beats.delete();
+    lone_cycle = -1;
+    lone_rec_permit = 0;
+    for (int k = 0; k < 4; k++)
+      lone_granted[k] = 0;
+    lone_reset = 0;
+    lone_scripted = 1;
+    wait_cycles(4);
+  endtask
+
+  task automatic lone_end();
+    wait_cycles(10);
+    lone_scripted = 0;
+    lone_evict_open = 0;
+    lone_spill = 4'd2;
+    wait_cycles(2);
+  endtask
+
+  function automatic logic [31:0] lone_value(logic [33:0] line, int dword);
+    return {line[11:0], 4'(dword), 16'h5a00 ^ 16'(line[33:20])};
+  endfunction
+
+  // a record of 4, 8 or 16 bytes (size 0, 1, 2), repeated to fill 16 bytes
+  function automatic void lone_record(logic [33:0] line, int dword, int size, int epoch);
+    lone_record_t record;
+    int           width;
+    width = 1 << size;
+    record.address = dword_at(line, dword);
+    record.size = 2'(size);
+    record.epoch = 4'(epoch);
+    record.fence = 0;
+    for (int j = 0; j < 4; j++)
+      record.data[32*j +: 32] = lone_value(line, dword + j % width);
+    lone_script.push_back(record);
+  endfunction
+
+  function automatic void lone_fence(int epoch);
+    lone_record_t record;
+    record = '0;
+    record.epoch = 4'(epoch);
+    record.fence = 1;
+    lone_script.push_back(record);
+  endfunction
+
+  task automatic lone_script_sent();
+    while (lone_script.size() > 0)
+      @(posedge clk);
+    wait_cycles(2);
+  endtask
+
+  // each copy of a line that left after cycle `after`, as beat 0 then beat 1 with the mask expected of it,
+  // and its dwords as the records wrote them
+  function automatic void lone_copies(string kind, logic [33:0] line, int after, logic [15:0] masks [$]);
+    int copies;
+    copies = 0;
+    foreach (lone_beats[i])
+      if (lone_beats[i].at > after && !lone_beats[i].fence && !lone_beats[i].last && lone_beats[i].address == line)
+      begin
+        logic [511:0] data;
+        logic [15:0]  mask;
+        if (i + 1 >= lone_beats.size() || !lone_beats[i + 1].last || lone_beats[i + 1].address != line) begin
+          error($sformatf("%s: line %h did not leave as beat 0 then beat 1", kind, line));
+          return;
+        end
+        data = {lone_beats[i + 1].data, lone_beats[i].data};
+        mask = lone_beats[i].mask;
+        if (copies < masks.size() && mask != masks[copies])
+          error($sformatf("%s: copy %0d of line %h has mask %h, expected %h", kind, copies, line, mask,
+                          masks[copies]));
+        for (int d = 0; d < 16; d++)
+          if (mask[d] && data[32*d +: 32] != lone_value(line, d))
+            error($sformatf("%s: dword %0d of copy %0d of line %h is %h, expected %h", kind, d, copies, line,
+                            data[32*d +: 32], lone_value(line, d)));
+        copies++;
+      end
+    if (copies != masks.size())
+      error($sformatf("%s: line %h left %0d times, expected %0d", kind, line, copies, masks.size()));
+  endfunction
+
+  // A victim choice takes the way whose copy an entry holds, for every entry and way, and the entry then
+  // leaves with its own dwords alone. With the eviction port closed, complete entries hold copies of the
+  // three other ways of the full set and hide them, so the spill of the oldest entry, a miss in that set,
+  // has only that way as a candidate whatever the ranks.
+  task automatic lone_copy_evicted();
+    int epoch;
+    epoch = 0;
+    lone_begin(4'hf);
+    for (int entry = 0; entry < MERGE_ENTRIES; entry++)
+      for (int way = 0; way < 4; way++) begin
+        int          set;
+        int          start;
+        int          valid;
+        bit          placed;
+        logic [33:0] filled [4];
+        logic [33:0] spilled;
+        set = 4 * entry + way;
+        for (int w = 0; w < 4; w++)
+          filled[w] = line_at(0, set, 'h60 + w);
+        spilled = line_at(0, set, 'h64);
+        start = lone_cycle;
+
+        // ways 0 to 3 of an empty set, in order
+        lone_evict_open = 1;
+        lone_spill = 4'hf;
+        for (int w = 0; w < 4; w++) begin
+          lone_record(filled[w], 0, 2, epoch);
+          lone_script_sent();
+          wait_cycles(20);
+        end
+
+        // a complete line in the line register, then the entries
+        lone_evict_open = 0;
+        lone_spill = 4'h0;
+        for (int dword = 0; dword < 16; dword += 4)
+          lone_record(line_at(0, 60, 'h65), dword, 2, epoch);
+        lone_script_sent();
+        wait_cycles(20);
+        valid = 0;
+        placed = 0;
+        if (entry == 0) begin
+          // an older line in entry 0 spills first and leaves it to the copy
+          lone_record(line_at(0, 61, 'h66), 1, 0, epoch);
+          lone_script_sent();
+          wait_cycles(10);
+          valid++;
+        end
+        lone_record(spilled, 1, 0, epoch);
+        valid++;
+        for (int w = 0; w < 4; w++)
+          if (w != way) begin
+            if (!placed && valid == entry) begin
+              lone_record(filled[way], 6, 1, epoch);
+              placed = 1;
+              valid++;
+            end
+            for (int dword = 4; dword < 16; dword += 4)
+              lone_record(filled[w], dword, 2, epoch);
+            valid++;
+          end
+        if (!placed && valid < entry) begin
+          lone_record(line_at(0, 62, 'h67), 1, 0, epoch);
+          valid++;
+        end
+        lone_script_sent();
+        wait_cycles(20);
+        if (entry == 0) begin
+          lone_spill = 4'(MERGE_ENTRIES - valid);
+          wait_cycles(30);
+          lone_spill = 4'h0;
+          valid--;
+        end
+        if (!placed) begin
+          lone_record(filled[way], 6, 1, epoch);
+          lone_script_sent();
+          wait_cycles(20);
+          valid++;
+        end
+
+        // the spill takes the copied way, then everything leaves
+        lone_spill = 4'(MERGE_ENTRIES - valid);
+        wait_cycles(30);
+        lone_spill = 4'h0;
+        lone_evict_open = 1;
+        wait_cycles(40);
+        lone_fence(epoch);
+        lone_script_sent();
+        wait_cycles(100);
+        lone_copies($sformatf("copy in entry %0d of way %0d, evicted", entry, way), filled[way], start,
+                    '{16'h000f, 16'h00c0});
+        for (int w = 0; w < 4; w++)
+          if (w != way)
+            lone_copies("complete entry beside an evicted copy", filled[w], start, '{16'hffff});
+        epoch = (epoch + 1) % 16;
+      end
+    lone_end();
   endtask
 
   task automatic test_review();
