@@ -1521,13 +1521,15 @@ port. It holds the following runs, which take at most 40 s together.
        line at every watermark; a read-merge-write behind a walk line that
        holds the macro outputs; then full sets, spills at every watermark, two
        spills into one granule, a way evicted while a merge entry holds its
-       copy; at the second merge slice of ``+test=fence_storm``, the copied
-       way evicted for every entry and way, with the other three ways hidden
-       by complete entries
+       copy, 16-byte records of new lines while every merge entry holds a
+       complete line behind a held eviction port; at the second merge slice,
+       the copied way evicted for every entry and way, with the other three
+       ways hidden by complete entries
      - memory image, no lost or stale dword, the victim of each step against
        the rank rules above, a completed line leaving whole within 40 cycles,
-       the spill point of each watermark, the entry that lost its copy
-       leaving with its own dwords alone
+       the spill point of each watermark, the 16-byte records taken with the
+       fabric stopped, the entry that lost its copy leaving with its own
+       dwords alone
    * - ``+test=fence_storm``
      - younger lines completed in merge entries while a fence walk drains 48
        older lines of one slice; then fences at a high rate, with full

@@ -2329,6 +2329,30 @@ module vwc_tb;
     drain();
   endtask
 
+  // 16-byte records of new lines go to the array while every merge entry holds a complete line that
+  // cannot leave, so slice 0 keeps taking them with the fabric stopped
+  task automatic array_writes_held();
+    int ids [$];
+    hold_eviction(0, 'h300);
+    for (int entry = 0; entry < MERGE_ENTRIES; entry++) begin
+      logic [33:0] line;
+      line = line_at(0, 24 + entry, 'h304);
+      void'(queue_beat(4'hf, lanes(dword_at(line, 0), dword_at(line, 4), dword_at(line, 8), dword_at(line, 12)),
+                       FP32_ENTRY, 0));
+    end
+    settle();
+    for (int record = 0; record < 20; record++)
+      ids.push_back(queue_record(FP32_ENTRY, dword_at(line_at(0, 32 + record, 'h305), 4 * (record % 4))));
+    wait_cycles(300);
+    foreach (ids[i])
+      if (!accept_cycle.exists(ids[i])) begin
+        error($sformatf("16-byte record %0d of a new line not taken while every merge entry is complete", i));
+        break;
+      end
+    fab_ready_mode = 1;
+    drain();
+  endtask
+
   // a full egress store, then two full lines in every slice, so that each slice holds one in its line register
   task automatic hold_all(logic [25:0] high);
     fab_ready_mode = 0;
@@ -2418,6 +2442,7 @@ module vwc_tb;
     watermark_sweep();
     merge_behind_walk();
     copy_evicted();
+    array_writes_held();
     lone_copy_evicted();
 
     fab_ready_mode = 2;
