@@ -1496,8 +1496,13 @@ port. It holds the following runs, which take at most 40 s together.
        of four, three and two records that complete a line, and of four over
        a line with an array way, at both cycle parities; the FP32 beats and
        an FP16 beat that completes a line begun in an earlier beat at every
-       ``WATERMARK`` value
-     - ``FIGURE line_latency_cycles``, the largest, at most 14
+       ``WATERMARK`` value; at the second merge slice of
+       ``+test=fence_storm``, an FP16 line that its own dwords complete in
+       each entry that it can take at ``cfg_spill`` 0, over an array way and
+       without one
+     - ``FIGURE line_latency_cycles``, the largest, at most 14; at the second
+       slice, the same cycles from the last record to beat 0 with the way and
+       without it
    * - ``+test=reset``
      - each reset alone in mid-traffic and both together, at the minimum
        lengths, from a random start state, asserted in each cycle of a

@@ -1343,6 +1343,7 @@ module vwc_tb;
     fab_ready_mode = 1;
     gap_percent = 0;
     worst_latency = 0;
+    lone_own_cover();
     for (int slice = 0; slice < 4; slice++) begin
       logic [33:0] line;
 
@@ -3186,6 +3187,25 @@ module vwc_tb;
     wait_cycles(2);
   endtask
 
+  // the first copy of a whole line that left after cycle `after`: its beat 0 cycle, or -1
+  function automatic int lone_whole_line(string kind, logic [33:0] line, int after);
+    foreach (lone_beats[i])
+      if (lone_beats[i].at > after && !lone_beats[i].fence && lone_beats[i].address == line) begin
+        logic [511:0] expected;
+        for (int d = 0; d < 16; d++)
+          expected[32*d +: 32] = lone_value(line, d);
+        if (i + 1 >= lone_beats.size() || lone_beats[i].last || !lone_beats[i + 1].last ||
+            lone_beats[i + 1].address != line)
+          error($sformatf("%s: line %h did not leave as beat 0 then beat 1", kind, line));
+        else if (lone_beats[i].mask != 16'hffff || lone_beats[i + 1].mask != 16'hffff ||
+                 lone_beats[i].data != expected[255:0] || lone_beats[i + 1].data != expected[511:256])
+          error($sformatf("%s: line %h left with mask %h and wrong data", kind, line, lone_beats[i].mask));
+        return lone_beats[i].at;
+      end
+    error($sformatf("%s: line %h never left", kind, line));
+    return -1;
+  endfunction
+
   // each copy of a line that left after cycle `after`, as beat 0 then beat 1 with the mask expected of it,
   // and its dwords as the records wrote them
   function automatic void lone_copies(string kind, logic [33:0] line, int after, logic [15:0] masks [$]);
@@ -3310,6 +3330,50 @@ module vwc_tb;
             lone_copies("complete entry beside an evicted copy", filled[w], start, '{16'hffff});
         epoch = (epoch + 1) % 16;
       end
+    lone_end();
+  endtask
+
+  // An entry whose own dwords cover its line reads no granule, so with an array way it leaves as fast as
+  // the same line without one. The line takes each entry that it can take with the watermark at 0, behind
+  // open lines in the entries below.
+  task automatic lone_own_cover();
+    lone_begin(4'hf);
+    for (int entry = 0; entry < MERGE_ENTRIES - 1; entry++) begin
+      logic [33:0] copied;
+      int          latency [2];
+      copied = line_at(0, 20 + entry, 'h40);
+      lone_spill = 4'hf;
+      lone_record(copied, 0, 2, entry);
+      lone_script_sent();
+      wait_cycles(30);
+      lone_spill = 4'h0;
+      for (int other = 0; other < entry; other++)
+        lone_record(line_at(0, 30 + other, 'h42 + entry), 0, 1, entry);
+      for (int way = 1; way >= 0; way--) begin
+        logic [33:0] line;
+        int          last;
+        int          left;
+        line = way == 1 ? copied : line_at(0, 20 + entry, 'h41);
+        for (int dword = 0; dword < 14; dword += 2)
+          lone_record(line, dword, 1, entry);
+        lone_script_sent();
+        wait_cycles(40);
+        lone_record(line, 14, 1, entry);
+        lone_script_sent();
+        last = lone_taken[$];
+        wait_cycles(40);
+        left = lone_whole_line(way == 1 ? "own dwords over a way" : "own dwords", line, last);
+        latency[way] = left - last;
+      end
+      $display("lone slice, line full by its own dwords in entry %0d: %0d cycles with an array way, %0d without",
+               entry, latency[1], latency[0]);
+      if (latency[1] != latency[0])
+        error($sformatf("line in entry %0d, full by its own dwords, left %0d cycles after its record with a way, %0d without",
+                        entry, latency[1], latency[0]));
+      lone_fence(entry);
+      lone_script_sent();
+      wait_cycles(60);
+    end
     lone_end();
   endtask
 
