@@ -1544,11 +1544,15 @@ port. It holds the following runs, which take at most 40 s together.
        its own ports, with ``cfg_spill`` 2 and ``evict_ready`` 1 one cycle in
        N for N = 2 to 8 at every phase, records sent at their own
        permissions: for each of five epochs the four 16-byte records of one
-       line, then the epoch's fence token
+       line, then the epoch's fence token; a fence walk there over 19 lines
+       with ``evict_ready`` at 1, and again at 1 in 3 with 24 younger records
+       behind the token
      - no hang, epoch order, one copy per dword per epoch; at the second
        slice every line of epoch e, then its token, before any younger line,
        each transfer within 16 N + 64 cycles of the last, line data and mask,
-       the permission rule at the eviction port
+       the permission rule at the eviction port, a beat in every cycle of the
+       first walk, at least 18 of the 24 younger records taken before the
+       token of the second
    * - ``+test=review``
      - the failing case of each review finding as a directed sequence
      - memory image and the order rules

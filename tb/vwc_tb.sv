@@ -2732,6 +2732,9 @@ module vwc_tb;
     drain();
     drain();
 
+    // walk rate and younger records at a lone slice
+    lone_walk();
+
     // fence tokens of a lone slice under sparse evict_ready
     token_permission_runs();
     finish_run();
@@ -3330,6 +3333,86 @@ module vwc_tb;
             lone_copies("complete entry beside an evicted copy", filled[w], start, '{16'hffff});
         epoch = (epoch + 1) % 16;
       end
+    lone_end();
+  endtask
+
+  // lines of one epoch in the array, some sets holding two or three
+  function automatic void lone_walk_lines(int epoch, logic [19:0] index);
+    for (int set = 0; set < 12; set++)
+      for (int line = 0; line < 1 + int'(set % 3 == 0) + int'(set % 4 == 0); line++)
+        lone_record(line_at(0, set, index + 20'(line)), 4 * line, 2, epoch);
+  endfunction
+
+  // The walk of a flush finds its sets a cycle ahead, so with evict_ready at 1 its lines leave back to back,
+  // a beat in every cycle. With evict_ready at 1 in 3 the walk waits for the eviction registers, and the
+  // younger records behind the fence token go on meanwhile: at least 18 of 24 are taken before the token
+  // leaves, where a walk that held the tag pipeline would leave room only for those that the receive
+  // buffer holds.
+  task automatic lone_walk();
+    int start;
+    int first;
+    int last;
+    int younger;
+    int sent;
+    lone_begin(4'hf);
+    lone_walk_lines(0, 'h80);
+    lone_script_sent();
+    wait_cycles(60);
+    start = lone_cycle;
+    lone_fence(0);
+    lone_script_sent();
+    wait_cycles(100);
+    first = -1;
+    last = -1;
+    foreach (lone_beats[i])
+      if (lone_beats[i].at > start) begin
+        if (lone_beats[i].fence)
+          break;
+        if (first >= 0 && lone_beats[i].at != last + 1)
+          error($sformatf("walk: no eviction beat in cycles %0d to %0d between walk lines, with evict_ready at 1",
+                          last + 1 - start, lone_beats[i].at - 1 - start));
+        if (first < 0)
+          first = lone_beats[i].at;
+        last = lone_beats[i].at;
+      end
+    if (first < 0)
+      error("walk: no line of the flushed epoch left");
+
+    // the same walk behind a slow port, with younger records of new lines behind the token
+    lone_spill = 4'd2;
+    lone_walk_lines(1, 'h84);
+    lone_script_sent();
+    wait_cycles(60);
+    start = lone_cycle;
+    sent = lone_taken.size();
+    lone_fence(1);
+    for (int record = 0; record < 24; record++)
+      lone_record(line_at(0, 32 + record, 'h88), 1, 0, 2);
+    fork
+      while (lone_cycle < start + 400) begin
+        lone_evict_open = (lone_cycle - start) % 3 == 0;
+        @(posedge clk);
+      end
+    join_none
+    wait_cycles(400);
+    lone_evict_open = 1;
+    last = -1;
+    foreach (lone_beats[i])
+      if (lone_beats[i].at > start && lone_beats[i].fence) begin
+        last = lone_beats[i].at;
+        break;
+      end
+    younger = 0;
+    for (int i = sent + 1; i < lone_taken.size(); i++)
+      if (lone_taken[i] < last)
+        younger++;
+    $display("walk behind evict_ready 1 in 3: %0d of 24 younger records taken before the fence token, %0d cycles",
+             younger, last - lone_taken[sent]);
+    if (last < 0 || younger < 18)
+      error($sformatf("walk: %0d of 24 younger records taken while the walk waited for the eviction port", younger));
+    lone_fence(2);
+    lone_script_sent();
+    wait_cycles(100);
     lone_end();
   endtask
 
