@@ -1527,7 +1527,9 @@ port. It holds the following runs, which take at most 40 s together.
        holds the macro outputs; then full sets, spills at every watermark, two
        spills into one granule, a way evicted while a merge entry holds its
        copy, 16-byte records of new lines while every merge entry holds a
-       complete line behind a held eviction port; at the second merge slice,
+       complete line behind a held eviction port, a second copy of a line in
+       the last merge entry of every slice while the first waits there
+       complete; at the second merge slice,
        the copied way evicted for every entry and way, with the other three
        ways hidden by complete entries
      - memory image, no lost or stale dword, the victim of each step against

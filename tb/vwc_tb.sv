@@ -2367,6 +2367,32 @@ module vwc_tb;
         slice_beat(FP32_ENTRY, set, high, 4 * granule);
   endtask
 
+  // a second copy of a line in the last merge entry of every slice waits for the first, which is complete
+  // and cannot leave, as in the steps of slice 0 for the entries before it
+  task automatic second_copy_last();
+    logic [25:0] high;
+    high = 26'h3_1000;
+    apb_write(WATERMARK_OFFSET, 32'h0);
+    wait_loaded();
+    hold_all(high);
+    for (int dword = 0; dword < 16; dword += 2)
+      slice_beat(FP16_ENTRY, 62, high, dword);
+    for (int other = 1; other < MERGE_ENTRIES - 1; other++)
+      slice_beat(UNORM8_ENTRY, 63, high + 26'(other), 3);
+    slice_beat(UNORM8_ENTRY, 62, high, 5);
+    settle();
+    apb_write(WATERMARK_OFFSET, 32'h7);
+    wait_loaded();
+    for (int other = 1; other < 6; other++) begin
+      slice_beat(FP32_ENTRY, 62, high + 26'(other), 8);
+      settle(20);
+    end
+    fab_ready_mode = 2;
+    apb_write(WATERMARK_OFFSET, 32'h2);
+    wait_loaded();
+    drain();
+  endtask
+
   // a read-merge-write waits while a walk line holds its data on the macro outputs
   // With the line registers held, the walk line waits in the pending register while a younger spill
   // merges into the same granule. Slice s uses granule 3 - s, with the younger line in way (s + round) % 4.
@@ -2623,6 +2649,8 @@ module vwc_tb;
       wait_loaded();
       drain();
     end
+
+    second_copy_last();
 
     // a fence walk over full sets with the egress nearly full (R2)
     fab_ready_mode = 0;
