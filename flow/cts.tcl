@@ -100,10 +100,22 @@ if {[info exists ::env(CLOCK_SPLIT_X_UM)]} {
 }
 
 # clock tree
+# The tree builder moves each clock gate to the middle of its registers and clones it for
+# far groups, unless the gate is fixed: it moved the fabric output gate away from fab_ready
+# and cloned it (-143.6 ps after the tree, top runs 29 and 30). A gate held beside its port
+# is fixed while the tree is built.
+set held_gate NULL
+if {[info exists ::env(PORT_CLOCK_GATE)]} {
+  set held_gate [[ord::get_db_block] findInst [lindex [split $::env(PORT_CLOCK_GATE) :] 1]]
+  $held_gate setPlacementStatus FIRM
+}
 repair_clock_inverters
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load
+if {$held_gate ne "NULL"} {
+  $held_gate setPlacementStatus PLACED
+}
 
 # gates and macros onto the register tree
 # The tree builder puts clock gates and macros on a shallow tree of their own, so gated
@@ -435,11 +447,7 @@ write_db [file rootname $::env(OUTPUT)]_tree.odb
 
 # setup and hold repair at both corners
 estimate_parasitics -placement
-set setup_moves {}
-if {[info exists ::env(PORT_CLOCK_GATE)]} {
-  set setup_moves -skip_gate_cloning
-}
-repair_timing -setup -repair_tns 100 -max_utilization 75 {*}$setup_moves
+repair_timing -setup -repair_tns 100 -max_utilization 75
 # The slice's scan inputs take about 9,500 hold buffers, 30% of its cells, so the cap is 40%.
 repair_timing -hold -hold_margin 15 -max_buffer_percent 40 -max_utilization 75
 repair_design

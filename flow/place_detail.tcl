@@ -18,13 +18,7 @@ estimate_parasitics -placement
 
 # setup repair
 # Only the worst tenth of the failing endpoints is taken at this stage, to bound the run time.
-# A level that holds a clock gate beside its port clones no gates here: the repair cloned the
-# fabric output gate, and the copy stood far from fab_ready (-143.6 ps after the tree, top run 29).
-set setup_moves {}
-if {[info exists ::env(PORT_CLOCK_GATE)]} {
-  set setup_moves -skip_gate_cloning
-}
-repair_timing -setup -repair_tns 10 -max_utilization 70 {*}$setup_moves
+repair_timing -setup -repair_tns 10 -max_utilization 70
 detailed_placement
 optimize_mirroring
 check_placement -verbose

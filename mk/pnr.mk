@@ -138,11 +138,11 @@ $(PNR_TOP)/3_1_gpl.odb: $(PNR_TOP)/3_1_gpl.hash
 	  SDC=$(TOP_SDC) TOP_LAYER=$(TOP_TOP_LAYER) PLACE_DENSITY=$(TOP_DENSITY) $(TOP_PORT_CLOCK_GATE))
 
 $(PNR_TOP)/3_2_dpl.hash: $(PNR_TOP)/3_1_gpl.odb pnr-inputs
-	$(call pnr_stamp,$< $(SLICE_LEF) $(PNR_SLICE)/vwc_slice_ss.lib $(TOP_SDC) flow/place_detail.tcl $(PNR_SETUP),$(PNR_VT) $(TOP_TOP_LAYER) $(TOP_PORT_CLOCK_GATE))
+	$(call pnr_stamp,$< $(SLICE_LEF) $(PNR_SLICE)/vwc_slice_ss.lib $(TOP_SDC) flow/place_detail.tcl $(PNR_SETUP),$(PNR_VT) $(TOP_TOP_LAYER))
 
 $(PNR_TOP)/3_2_dpl.odb: $(PNR_TOP)/3_2_dpl.hash
 	$(call pnr_run,flow/place_detail.tcl,3_2_dpl,INPUT=$(PNR_TOP)/3_1_gpl.odb OUTPUT=$@ $(TOP_BLOCK) \
-	  SDC=$(TOP_SDC) TOP_LAYER=$(TOP_TOP_LAYER) PATHS=$(PNR_TOP)/reports/3_2_dpl_paths.txt $(TOP_PORT_CLOCK_GATE))
+	  SDC=$(TOP_SDC) TOP_LAYER=$(TOP_TOP_LAYER) PATHS=$(PNR_TOP)/reports/3_2_dpl_paths.txt)
 
 # early drop at the virus power, before placement
 ir-early-slice: $(PNR_SLICE)/reports/ir_early
