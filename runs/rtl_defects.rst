@@ -422,3 +422,90 @@ Weaknesses:
   survivor 2 reads another entry's mask in ``own_full``, and survivor 94
   inverts ``!hit`` in ``gwrite_req``. No better test was written for them in
   this change.
+
+Tests for the surviving mutants of 94e5a39
+------------------------------------------
+
+The mutants check of ``94e5a39`` left nine survivors at the slice and five at
+the top. Commits ``c63e62a`` to ``511fc41`` add testbench sequences for them
+and change no RTL. Each verdict below comes from a local Verilator build of the
+sign-off's own mutated netlist (``mutants/mutated.v`` of a ``signoff run
+--only mutants`` into a scratch folder) with the new testbench, run with the
+sign-off's plusargs (``+verilator+seed+1 +verilator+rand+reset+1
++signoff_mutant=N``). The sign-off's mutants check has not run on the new
+testbench, so the counts in the README are still those of ``94e5a39``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - change
+     - test
+     - local result
+   * - slice 2
+     - ``own_full`` of entry 4 reads a mask outside the entries, so an entry
+       full by its own dwords reads the array
+     - ``+test=latency``, an entry full by its own dwords with and without an
+       array way, at the second merge slice
+     - fails (4 cycles with the way, 3 without)
+   * - slice 13
+     - ``clear_hit`` of entry 5 misses the release of way 1
+     - ``+test=capacity``, the copied way evicted for every entry and way
+     - fails (mask ``00cf``, expected ``00c0``)
+   * - slice 23, slice 95
+     - ``walk_set_live`` misses the clear of the lowest set, or stuck at 1
+     - ``+test=fence_storm``, a fence walk over 19 lines with
+       ``evict_ready`` at 1
+     - fails (no eviction beat in cycles 14 to 15 between walk lines)
+   * - slice 94
+     - ``!hit`` inverted in ``gwrite_req``, so no 16-byte record is written
+       to the array
+     - ``+test=capacity``, 16-byte records of new lines while every merge
+       entry holds a complete line
+     - fails (record not taken)
+   * - slice 98
+     - ``line_soon`` stuck at 1, so the walk holds the tag pipeline
+     - ``+test=fence_storm``, 24 younger records behind a slow walk
+     - fails (13 of 24 taken before the token, at least 18 required)
+   * - top 93
+     - ``blocked`` of entry 5 in ``u_slice1`` never set at allocation
+     - ``+test=capacity``, a second copy of a line in the last merge entry
+       of every slice
+     - fails (memory image wrong at dword 5)
+   * - slice 18, slice 104
+     - a rank bit of the victim compare inverted or stuck
+     - none
+     - survives: the mutant run starts the tag macro at all ones, so every
+       rank is 3 and a fill never lowers another way's rank; the victim-order
+       steps of ``+test=capacity`` fail on it from a zero start
+   * - slice 90
+     - ``t1_highest`` stuck at 0
+     - none
+     - survives: younger records wait two more cycles just after a walk ends,
+       and the specification gives no figure for that wait
+   * - top 23, 24, 92, 95
+     - a rank bit of ``u_slice3``, way 2 hidden by a complete entry 0 of
+       ``u_slice2``, the write-back bypass of way 2 in ``u_slice0``, the
+       status handshake of ``vwc_cfg_sync``
+     - none yet
+     - survive; top 24 and 92 change behaviour that the specification
+       defines, so they still need a test
+
+With every mutant off, the twelve runs pass on the new testbench (local
+build of commit ``511fc41``, fast recipe); the bench grew from 313,172 to
+330,443 cycles. Its time in the sign-off's own build was not measured. A
+counter in a scratch copy of ``vwc_merge.sv`` showed ``if (clear_hit[i])``
+reached 28 times in ``+test=capacity``; the coverage check has not run on it.
+
+Weaknesses:
+
+- The new sequences at the second merge slice reach only that slice. The top's
+  mutants sit in one ``u_sliceN``, and most sequences of the top use slice 0.
+- The bound of 18 younger records of 24 in ``+test=fence_storm`` is not a
+  figure of the specification: it was set between the unchanged RTL (22) and
+  mutant 98 (13).
+- From the sign-off's all-ones start no rank mutant can change a victim, so
+  the victim-order steps hold their check only from a zero start.
+- Top 92 probably needs two tag operations on one set in consecutive cycles;
+  whether the write-back bypass sequence still makes them since ``94e5a39``
+  was not checked.

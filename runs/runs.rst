@@ -674,3 +674,21 @@ it, and the DRC count is the detailed router's. Area is the design area that
      - 0
      - 0 after the detailed route
      - not read
+   * - slice release run of commit 94e5a39, second start from an empty build (:doc:`slice_route`)
+     - ``vwc_slice``
+     - detailed route; ECO round 1 not ended
+     - -22.87 ps (func, SS, global-route estimate); -23.30 ps on the routed extraction
+     - -0.03 ns (global-route estimate); -0.25 ns on the routed extraction
+     - -25.29 ps (global-route estimate); -18.22 ps on the routed extraction
+     - 0
+     - 0 after the detailed route
+     - not read
+   * - top run 29 (trial), interim slice views, ``PORT_CLOCK_GATE`` (:doc:`top_route`)
+     - ``vwc``
+     - clock tree; stopped in global route
+     - -143.63 ps (func, SS, clock tree on the placement estimate)
+     - not read
+     - -32.31 ps (clock tree, placement estimate)
+     - not read
+     - not reached
+     - not read

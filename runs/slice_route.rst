@@ -391,3 +391,60 @@ round was routing its changed nets when these records were written, and the
 stop of the session ends it, so no figure of the ECO rounds' result or of the
 sign-off exists yet. As in the earlier release runs, setup is about 35 ps
 worse on the routed extraction than on the global-route estimate.
+
+Release run of commit 94e5a39, second start
+-------------------------------------------
+
+The build folder of the first start was gone at the next session, so on
+2026-12-31 from 15:00 a clone of commit ``d9c56e4`` (the RTL, flow and
+constraints of ``94e5a39``) with an empty build folder ran ``make route-slice
+THREADS=8`` and then ``make final-slice THREADS=8``. Synthesis, placement and
+the clock tree repeated the first start's figures exactly. The global route did
+not: its wire differs by 2 um, and the repair after it ended 23 ps lower on
+the same early-send path, so the two starts part there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - first start
+     - second start
+   * - clock tree
+     - setup +3.58 ps, hold +9.02 ps, 2,830 hold buffers
+     - the same
+   * - global route
+     - 439,982 um; after repair setup +0.20 ps, hold -16.28 ps
+     - 439,980 um, no overflow; after repair setup -22.87 ps
+       (``u_in.empty`` to ``u_data.addr_q[1]``), hold -25.29 ps
+   * - detailed route
+     - 0 violations, 371,773 um, 437,987 vias, 2 h 3 min
+     - 0 violations, 373,500 um, 440,120 vias, 1 h 59 min, peak 17.4 GB
+   * - ECO round 1, routed extraction
+     - setup -34.33 ps, hold -18.96 ps
+     - setup -23.30 ps (TNS -246.4 ps), hold -18.22 ps (TNS -254.9 ps)
+   * - ECO round 1, repairs
+     - 290 hold buffers, 14 slew buffers
+     - 3 clock drivers upsized (worst clock pin 183.0 ps at TT), 14 slew
+       buffers, 150 cells resized for setup (140 by Vt) to +10.03 ps on the
+       round's estimate, 246 hold buffers to +10.13 ps, 5 drivers upsized
+       for slew; 418 cells legalized, 1,026 nets to route again
+
+The global route's repair had reached +0.16 ps before its last legalization
+and incremental route; the final reading on the routed estimate was
+-22.87 ps. The worst path runs from ``u_in.empty`` (clocked at 437.1 ps)
+through the head's line compare to ``u_data.addr_q[1]`` (clocked at
+378.8 ps), with 58 ps of clock skew against it::
+
+   437.1  437.1   clock network delay (propagated)
+    64.6  501.7 ^ u_in.empty/QN (SDFHx1_ASAP7_75t_L)
+    32.8  534.5 ^ hold14446/Y (BUFx2_ASAP7_75t_R)
+    74.0  743.1 ^ _31157_/Y (AO211x2_ASAP7_75t_SL)
+    37.7 1328.9 v _43039_/Y (AO221x1_ASAP7_75t_L)
+   378.8 1321.8   clock network delay (propagated)
+   -22.9   slack (VIOLATED)
+
+The first round's route of the changed nets started at 18:42 and went slowly
+(4,109, then 977 violations after its first two passes, with the third pass
+still running at 19:55). The round had not ended when these records were written, and the run
+stops with them, so this start has no ECO result, no final layout, no views
+and no sign-off either.

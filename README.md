@@ -26,34 +26,46 @@ ports red, the top's registers by unit.
 The design is not signed off, and no layout holds the RTL at this commit.
 The RTL has changed since its freeze (below) to mend five defects, and the
 next layout of both levels, with the ECO rounds it needs and a whole sign-off
-run of each, is still to be made. Until then the last recorded runs stand:
-the slice's SIGNOFF PASS (slice sign-off run 7) and the top's SIGNOFF OPEN on
-slack alone (top sign-off run 7 on top run 20: setup -11.8 ps at SS in func on
-43 endpoints, hold +9.7 ps at FF; `runs/signoff_runs.rst`). Neither layout
-holds the RTL at this commit.
+run of each, is still to be made. The last finished layouts hold the RTL of
+commit `072ca10`: the slice's is slice run 5 (SIGNOFF PASS, slice sign-off
+run 7) and the top's is top run 20 (SIGNOFF OPEN on slack alone, top sign-off
+run 7: setup -11.8 ps at SS in func on 43 endpoints, hold +9.7 ps at FF;
+`runs/signoff_runs.rst`). Every hand-off file that exists (GDS, netlists,
+Liberty, LEF, SPEF) is of those layouts, so it has every defect that the
+changes below mend.
 
 Open against the RTL at this commit:
 
-- The slice of this RTL is being built by make from an empty build folder
-  (`runs/slice_route.rst`, release run of commit `94e5a39`). Its detailed
-  route has 0 violations; on its extraction, before the first ECO round's
-  edits, setup is -34.33 ps and hold -18.96 ps (global route: +0.20 ps and
-  -16.28 ps). The ECO rounds and the slice's sign-off have no result yet.
-- The top has not been laid out on the RTL of the five mends. Its fabric
-  output clock gate of commit `8fb5bcb` has been laid out only to detailed
-  route (top run 28, `runs/top_route.rst`); its global route missed by
-  76.0 ps through the one gate between `fab_ready` and the clock gate's
-  enable, which the placement now holds beside the pin (`PORT_CLOCK_GATE`,
-  not yet run on the top).
+- The slice of this RTL has no finished layout. Two starts of make from an
+  empty build folder reached detailed route with 0 violations
+  (`runs/slice_route.rst`, release run of commit `94e5a39` and its second
+  start). The second read setup -23.30 ps and hold -18.22 ps on its routed
+  extraction, and its first ECO round repaired to +10.03 ps and +10.13 ps on
+  its own estimate. Neither start finished its ECO rounds, so there is no
+  final slice, no slice view and no slice sign-off of this RTL. The two
+  starts parted at the global route (+0.20 ps and -22.87 ps after repair on
+  the routed estimate, 2 um apart in wire).
+- The top has not been laid out on this RTL. Its first placement with
+  `PORT_CLOCK_GATE` (top runs 29 and 30, on interim slice views written from
+  the slice's clock-tree database, `runs/top_route.rst`) showed that the tree
+  builder moves and clones every clock gate that is not fixed: it cloned the
+  fabric output gate away from `fab_ready` (-143.6 ps after the tree).
+  `flow/cts.tcl` now fixes the held gate while the tree is built (commit
+  `c27a2aa`); that start had not reached its global route when these records
+  were written.
 - The Liberty views by mode (the slice's with `scan_en` and `test_mode` free,
   the top's for func and for shift) are written by the committed flow but
-  have not been written on a layout.
+  have not been written on a final layout. Interim slice views from the
+  clock-tree database, with the test pins free, carry the `scan_en` arcs.
 - The gate-level runs have not been run on netlists of this RTL.
-- The surviving mutants of `94e5a39` (slice 9, top 5) have no better test
-  yet, and the clear of a released way's copy in a merge entry is no longer
-  reached by the testbench. The sequences that set watermark 15 so that
-  their 16-byte records are array writes now reach the array through spills
-  (`runs/rtl_defects.rst`, latency at high watermarks).
+- Testbench sequences for the surviving mutants of `94e5a39` (commits
+  `c63e62a` to `511fc41`) catch slice survivors 2, 13, 23, 94, 95 and 98 and
+  top survivor 93 in local builds of the sign-off's mutated netlists. Slice
+  18 and 104 survive because the mutant runs start the tag macro at all ones;
+  slice 90 changes only a wait that the specification does not give; top 23,
+  24, 92 and 95 have no better test yet (`runs/rtl_defects.rst`, tests for the
+  surviving mutants). The sign-off's bench, coverage and mutants checks have
+  not run on the new testbench; the twelve runs pass in a local build.
 - `make signoff` has not passed from an empty build folder (`signoff/pending`,
   make_rebuild).
 
@@ -90,9 +102,9 @@ at SS (0.63 V, 100 C).
 | FP16 records per 1,000 cycles | at least 4000 | 4000.0, and every beat taken in `+test=line_rate` at every phase | testbench `+test=virus` and `+test=line_rate`, `signoff --only bench` on commit `dc43548` |
 | lines per 1,000 cycles | at least 500 | 500.1 | testbench `+test=virus`, `signoff --only bench` on commit `dc43548` |
 | line latency | at most 14 cycles | 14 at every `WATERMARK` value (FP32 beats of four records 12 to 13, three 11 to 13, two 10 to 13; an FP16 beat that completes a line begun earlier 12 to 14; 9 to 14 for the other cases) | testbench `+test=latency` on the RTL of commit `94e5a39`, local Verilator build |
-| testbench | every run passes | 12 of 12 at both levels on commit `94e5a39` (`FIGURE line_latency_cycles` 14), and in local builds at `MERGE_ENTRIES` 4 and 12; from zero, all ones and random starts on `1ff56e2` | `signoff --only bench,coverage,mutants` on `94e5a39` (local, both levels); review table, P11 |
-| coverage | 90% of lines and branches | pass at both levels on `94e5a39`; one branch not reached at either level (`if (clear_hit[i])` in `vwc_merge.sv`, line 483) | `signoff --only coverage` on `94e5a39` (local, both levels) |
-| mutants | 26 of 30, 14 of 20 in control | slice 26 caught of 32 drawn (2 equivalent) and 15 of 20 in control (pass; survivors 2, 13, 18, 23, 90, 94, 95, 98, 104), top 28 of 31 (1 equivalent) and 17 of 21 in control (1 equivalent; pass; survivors 23, 24, 92, 93, 95); none of them has a better test yet | `signoff --only mutants` on `94e5a39` (local, both levels) |
+| testbench | every run passes | 12 of 12 at both levels on commit `94e5a39` (`FIGURE line_latency_cycles` 14), 12 of 12 on the testbench of `511fc41` in a local build (330,443 cycles), and in local builds at `MERGE_ENTRIES` 4 and 12; from zero, all ones and random starts on `1ff56e2` | `signoff --only bench,coverage,mutants` on `94e5a39` (local, both levels); review table, P11 |
+| coverage | 90% of lines and branches | pass at both levels on `94e5a39`; one branch not reached at either level (`if (clear_hit[i])` in `vwc_merge.sv`, line 483); the testbench of `511fc41` reaches it 28 times in `+test=capacity` (scratch counter), and the check has not run on it | `signoff --only coverage` on `94e5a39` (local, both levels) |
+| mutants | 26 of 30, 14 of 20 in control | slice 26 caught of 32 drawn (2 equivalent) and 15 of 20 in control (pass; survivors 2, 13, 18, 23, 90, 94, 95, 98, 104), top 28 of 31 (1 equivalent) and 17 of 21 in control (1 equivalent; pass; survivors 23, 24, 92, 93, 95); the testbench of `511fc41` catches slice 2, 13, 23, 94, 95, 98 and top 93 in local builds of the check's mutated netlists, and the check has not run on it | `signoff --only mutants` on `94e5a39` (local, both levels) |
 | SLVT share | at most 35% | slice 0.81%, top 5.96%, block 2.43% | `make check-slvt` of commit `65f8986` on slice run 5's and top run 20's layouts |
 | slice outline | 54% utilization, aspect 1.5 to 2 | 191.7 x 120.69 um, 54.0% at the floorplan, 57.48% routed, aspect 1.59 | `make check-floorplan` of commit `85e2fbf` on slice run 4's layout |
 | top outline | channels at most 12 um | 510.4 x 298.6 um, channels 11.772 um, 72.32% utilization | `make check-floorplan` of commit `65f8986` on top run 20's layout |
