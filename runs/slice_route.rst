@@ -443,8 +443,10 @@ through the head's line compare to ``u_data.addr_q[1]`` (clocked at
    378.8 1321.8   clock network delay (propagated)
    -22.9   slack (VIOLATED)
 
-The first round's route of the changed nets started at 18:42 and went slowly
-(4,109, then 977 violations after its first two passes, with the third pass
-still running at 19:55). The round had not ended when these records were written, and the run
+The first round's route of the changed nets started at 18:42 (4,109, then
+977 violations after its first two passes). In the third pass the router
+stopped on DRT-1231 (no access point at ``u_data.wdata_q[354]/D``), and the
+round removed 70 wires around that pin and routed again as ``flow/eco.tcl``
+provides, starting at 5,145 violations. The round had not ended when these records were written, and the run
 stops with them, so this start has no ECO result, no final layout, no views
 and no sign-off either.
