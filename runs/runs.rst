@@ -692,3 +692,12 @@ it, and the DRC count is the detailed router's. Area is the design area that
      - not read
      - not reached
      - not read
+   * - top run 31 (trial), the held gate fixed in the tree (:doc:`top_route`)
+     - ``vwc``
+     - clock tree, setup repair not ended
+     - -361.16 ps (func, SS, clock tree on the placement estimate, before repair)
+     - -110.3 ns (before repair)
+     - not read
+     - not read
+     - not reached
+     - not read
