@@ -51,8 +51,11 @@ Open against the RTL at this commit:
   builder moves and clones every clock gate that is not fixed: it cloned the
   fabric output gate away from `fab_ready` (-143.6 ps after the tree).
   `flow/cts.tcl` now fixes the held gate while the tree is built (commit
-  `c27a2aa`); that start had not reached its global route when these records
-  were written.
+  `c27a2aa`). In top run 31 the gate stayed beside the pin, but the tree
+  stage's setup repair began at -361.16 ps on its enable, because the gate's
+  own clock pin is reached early by the insertion delay of its branch across
+  the egress. The run did not reach global route, so `PORT_CLOCK_GATE` has no
+  judged result yet.
 - The Liberty views by mode (the slice's with `scan_en` and `test_mode` free,
   the top's for func and for shift) are written by the committed flow but
   have not been written on a final layout. Interim slice views from the
