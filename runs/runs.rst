@@ -692,6 +692,15 @@ it, and the DRC count is the detailed router's. Area is the design area that
      - not read
      - not reached
      - not read
+   * - top run 30 (trial), ``-skip_gate_cloning`` in the placement and tree repairs (:doc:`top_route`)
+     - ``vwc``
+     - clock tree; stopped
+     - -24.83 ps (func, SS, detailed placement, ideal clocks); the clone came back in the tree stage
+     - not read
+     - not read
+     - not read
+     - not reached
+     - not read
    * - top run 31 (trial), the held gate fixed in the tree (:doc:`top_route`)
      - ``vwc``
      - clock tree, setup repair not ended

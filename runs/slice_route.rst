@@ -448,5 +448,10 @@ The first round's route of the changed nets started at 18:42 (4,109, then
 stopped on DRT-1231 (no access point at ``u_data.wdata_q[354]/D``), and the
 round removed 70 wires around that pin and routed again as ``flow/eco.tcl``
 provides, starting at 5,145 violations. The round had not ended when these records were written, and the run
-stops with them, so this start has no ECO result, no final layout, no views
+stopped with them at 20:42 (1,882 violations after the restart's second
+pass), so this start has no ECO result, no final layout, no views
 and no sign-off either.
+
+The picture of this start's detailed route is
+``vwc_slice_94e5a39_route2.png`` (``flow/pnr_image.tcl`` and
+``flow/pnr_image.py`` on ``5_2_route.odb``).
